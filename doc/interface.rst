@@ -263,9 +263,10 @@ Register port
 
 The port is a four-phase request and acknowledge handshake on ``reg_clk``. The host drives
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` with ``reg_req``, holds them until it sees ``reg_ack``
-high, then lowers ``reg_req``. ``reg_ack`` falls once the port has seen ``reg_req`` low and the
-``clk_corr`` side has finished. The host raises the next request only after ``reg_ack`` has fallen.
-For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+high, then lowers ``reg_req``. ``reg_ack`` falls once the port has seen ``reg_req`` low. The host
+raises the next request only after ``reg_ack`` has fallen. The port takes it once the ``clk_corr``
+side has released the previous one, up to five ``reg_clk`` cycles later. For a read,
+``reg_rdata`` is valid while ``reg_ack`` is high.
 
 The port takes the address, write data and direction into holding registers when it accepts a
 request, and the ``clk_corr`` side performs the access once the synchronized request arrives.
@@ -281,7 +282,10 @@ Transfers and resets
 * ``corr_rst_n`` asserted during a transfer delays it: the ``clk_corr`` side performs the access
   after its reset is released, on the reset register values, and then acknowledges. A write that
   had already been performed before the reset is performed again. Once ``reg_ack`` is high it
-  stays high until the host lowers ``reg_req``, whatever the ``clk_corr`` reset does.
+  stays high until the host lowers ``reg_req``, whatever the ``clk_corr`` reset does. A
+  ``corr_rst_n`` that arrives after the host has lowered ``reg_req`` but before the port has
+  released the request may perform the write once more, so the register then holds either the
+  written value or its reset value.
 
 Register map
 ~~~~~~~~~~~~

@@ -265,6 +265,8 @@ module acs_frame_control
   end
 
   // KEPT-FRAME COUNTS
+  // The count and level gates are open in reset, so the reset is also taken on a clock edge. A
+  // reset that is low from the start never falls, and a gated flop would keep its start value.
   for (genvar b = 0; b < 2; b++) begin : g_bank_count
     logic                 count_enable;
     logic                 count_clk;
@@ -274,7 +276,7 @@ module acs_frame_control
 
     acs_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      (count_enable),
+      .enable      (count_enable || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (count_clk)
     );
@@ -374,7 +376,7 @@ module acs_frame_control
 
   acs_clock_gate u_integ_level_gate (
     .clk         (clk),
-    .enable      (level_add_q),
+    .enable      (level_add_q || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (integ_level_clk)
   );
@@ -391,7 +393,7 @@ module acs_frame_control
 
   acs_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (level_snap_late_q),
+    .enable      (level_snap_late_q || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );

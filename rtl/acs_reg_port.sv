@@ -18,11 +18,13 @@ module acs_reg_port (
 );
 
   // HANDSHAKE
-  logic request_q;
-  logic ack_q;
-  logic ack_sync;
-  logic accept;
-  logic ack_rise;
+  logic       request_q;
+  logic       ack_q;
+  logic [1:0] released_q;                          // reg_req has fallen, delayed as far as ack_sync
+  logic       ack_sync;
+  logic       accept;
+  logic       ack_rise;
+  logic       finish;
 
   acs_sync u_ack_sync (
     .clk   (clk),
@@ -31,19 +33,32 @@ module acs_reg_port (
     .q     (ack_sync)
   );
 
-  // A new request waits until the clk_corr side has dropped the acknowledge of the last one.
-  assign accept = reg_req && !request_q && !ack_q && !ack_sync;
-  assign ack_rise = request_q && ack_sync;
+  // A new request waits until the last one has finished and its acknowledge has been seen low.
+  assign accept = rst_n && reg_req && !request_q && !ack_q && !ack_sync;
+  assign ack_rise = request_q && !released_q[0] && ack_sync && !ack_q;
+
+  // The request stays up after reg_req falls, until an acknowledge is seen that the clk_corr side
+  // gave after that. An earlier one may come from a clk_corr side that has been reset since, and
+  // that side must see the request again to repeat the access.
+  assign finish = request_q && released_q[1] && ack_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_q <= 1'b0;
+      released_q <= '0;
       ack_q <= 1'b0;
     end else begin
       if (accept) begin
         request_q <= 1'b1;
-      end else if (ack_rise) begin
+      end else if (finish) begin
         request_q <= 1'b0;
+      end
+
+      if (finish) begin
+        released_q <= '0;
+      end else begin
+        released_q[0] <= released_q[0] || (request_q && !reg_req);
+        released_q[1] <= released_q[0];
       end
 
       if (ack_rise) begin
@@ -73,11 +88,13 @@ module acs_reg_port (
   end
 
   // READ DATA
+  // The gate is held open in reset, so the reset is also taken on a clock edge. A reset that is
+  // low from the start never falls, and a flop behind a closed gate would keep its start value.
   logic rdata_clk;
 
   acs_clock_gate u_rdata_gate (
     .clk         (clk),
-    .enable      (ack_rise),
+    .enable      (ack_rise || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );

@@ -40,6 +40,8 @@ module acs_regs
   assign write_access = access && write;
 
   // CONTROL AND INT_FRAMES
+  // Every gate below is open in reset, so the reset is also taken on a clock edge. A reset that
+  // is low from the start never falls, and a flop behind a closed gate would keep its start value.
   logic       control_clk;
   logic       control_write;
   logic       enable_q;
@@ -60,7 +62,7 @@ module acs_regs
 
   acs_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (control_write),
+    .enable      (control_write || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -100,7 +102,7 @@ module acs_regs
 
     acs_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (entry_write),
+      .enable      (entry_write || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

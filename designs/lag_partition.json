@@ -1,0 +1,75 @@
+{
+ "top": "lag_partition",
+ "files": [
+  "rtl/acs_pkg.sv",
+  "rtl/acs_clock_gate.sv",
+  "rtl/lag_cell.sv",
+  "rtl/lag_partition.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 12.5,
+   "target_ns": 12.5
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "motril_acs_tb",
+  "files": [
+   "rtl/acs_bank_select.sv",
+   "rtl/acs_capture.sv",
+   "rtl/acs_capture_bus.sv",
+   "rtl/acs_clock_mux.sv",
+   "rtl/acs_correction.sv",
+   "rtl/acs_correction_compressor.sv",
+   "rtl/acs_correction_csa.sv",
+   "rtl/acs_correction_fifo.sv",
+   "rtl/acs_correction_lane.sv",
+   "rtl/acs_digitizer.sv",
+   "rtl/acs_divider.sv",
+   "rtl/acs_frame_control.sv",
+   "rtl/acs_integrator.sv",
+   "rtl/acs_reg_access.sv",
+   "rtl/acs_reg_port.sv",
+   "rtl/acs_regs.sv",
+   "rtl/acs_reset_sync.sv",
+   "rtl/acs_sram.sv",
+   "rtl/acs_sync.sv",
+   "rtl/motril_acs.sv",
+   "tb/motril_acs_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 5,
+  "plusargs": [
+   "+test=workload"
+  ],
+  "instance": "dut.u_part0"
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/acs_model.py",
+ "macros": [],
+ "platform": "sky130hd",
+ "flow": {
+  "config": "flow/lag_partition/config.mk",
+  "sdc": [
+   "constraints/lag_partition.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

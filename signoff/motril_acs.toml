@@ -1,0 +1,47 @@
+include = "signoff/motril_acs.limits.toml"
+design = "designs/motril_acs.json"
+
+[files]
+synth = "build/flow/motril_acs/results/sky130hd/motril_acs/base/1_2_yosys.v"
+odb = "build/flow/motril_acs/results/sky130hd/motril_acs/base/6_final.odb"
+gds = "build/flow/motril_acs/results/sky130hd/motril_acs/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/motril_acs.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/motril_acs.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/motril_acs.capture.sdc"]
+
+# MACROS
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[macro]]
+name = "acs_digitizer"
+lef = "macros/acs_digitizer/acs_digitizer.lef"
+lib = { slow = "macros/acs_digitizer/acs_digitizer_ss_100C_1v60.lib", typical = "macros/acs_digitizer/acs_digitizer_tt_025C_1v80.lib", fast = "macros/acs_digitizer/acs_digitizer_ff_n40C_1v95.lib" }
+model = ["macros/acs_digitizer/acs_digitizer_model.sv"]
+
+[[macro]]
+name = "lag_partition"
+lef = "build/flow/lag_partition/views/lag_partition.lef"
+gds = "build/flow/lag_partition/views/6_final.gds"
+lib = { slow = "build/flow/lag_partition/views/lag_partition_slow.lib", typical = "build/flow/lag_partition/views/lag_partition_typical.lib", fast = "build/flow/lag_partition/views/lag_partition_fast.lib" }
+
+[[timing.analog_port]]
+name = ["adc_vin_p", "adc_vin_n"]
+reason = "IF input, wired straight to the digitizer's analog pins"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
