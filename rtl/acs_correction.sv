@@ -23,14 +23,15 @@ module acs_correction (
   output logic              done
 );
 
-  localparam logic [2:0] PREP_IDLE     = 3'd0;
-  localparam logic [2:0] PREP_READ     = 3'd1;
-  localparam logic [2:0] PREP_WAIT     = 3'd2;
-  localparam logic [2:0] PREP_CATCH    = 3'd3;
-  localparam logic [2:0] PREP_SUBTRACT = 3'd4;
-  localparam logic [2:0] PREP_CHECK    = 3'd5;
-  localparam logic [2:0] PREP_DIVIDE   = 3'd6;
-  localparam logic [2:0] PREP_READY    = 3'd7;
+  localparam logic [3:0] PREP_IDLE     = 4'd0;
+  localparam logic [3:0] PREP_READ     = 4'd1;
+  localparam logic [3:0] PREP_WAIT     = 4'd2;
+  localparam logic [3:0] PREP_CATCH    = 4'd3;
+  localparam logic [3:0] PREP_LOW      = 4'd4;
+  localparam logic [3:0] PREP_HIGH     = 4'd5;
+  localparam logic [3:0] PREP_CHECK    = 4'd6;
+  localparam logic [3:0] PREP_DIVIDE   = 4'd7;
+  localparam logic [3:0] PREP_READY    = 4'd8;
 
   localparam logic [1:0] ISSUE_IDLE   = 2'd0;
   localparam logic [1:0] ISSUE_HEADER = 2'd1;
@@ -42,8 +43,9 @@ module acs_correction (
   localparam logic [1:0] WORD_COEFFICIENT = 2'd2;
 
   // Token stages: 0 read address, 1 SRAM access, 2 catch, 3 offset removal, 4 scaling,
-  // 5 product rows, 6 product sum, 7 table lookup, 8 slope rows, 9 corrected value.
-  localparam int STAGES = 10;
+  // 5 product rows, 6 and 7 product sum, 8 table lookup, 9 slope rows, 10 slope sum,
+  // 11 clamp and sign.
+  localparam int STAGES = 12;
   localparam int STAGE_ACCESS = 1;
   localparam int STAGE_OFFSET = 3;
   localparam int LAST_STAGE = STAGES - 1;
@@ -58,9 +60,10 @@ module acs_correction (
 
   assign accept = start & ~busy;
 
+  // The gate also opens during reset, so the reset acts even if it never sees an edge.
   acs_clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      (busy | start),
+    .enable      (busy | start | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
@@ -163,12 +166,13 @@ module acs_correction (
   // ZERO-LAG PREPARATION
   // The zero lag of the next state is read on partition 0 port 0 in a cycle that the
   // coefficient reads leave free, and its reciprocal is ready long before the state starts.
-  logic [2:0]  prep_phase;
+  logic [3:0]  prep_phase;
   logic [1:0]  prep_state;
   logic        prep_read;
   logic [19:0] prep_frames;
   logic [31:0] offset_next;
   logic [31:0] power_next;
+  logic        power_borrow;
   logic        invalid_now;
   logic        invalid_next;
   logic        switch_state;
@@ -181,7 +185,16 @@ module acs_correction (
   assign prep_ready = (prep_phase == PREP_READY);
   assign prep_read = (prep_phase == PREP_READ) && !(issue_read && read_partition == 2'd0);
   assign invalid_now = (prep_frames == '0) || power_next[31] || (power_next == '0);
-  assign divider_start = (prep_phase == PREP_CHECK) && !invalid_now;
+
+  // The divider starts one cycle after the check, from a register, to keep the zero test of
+  // the power off the divider's load enables.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divider_start <= 1'b0;
+    end else begin
+      divider_start <= (prep_phase == PREP_CHECK) && !invalid_now;
+    end
+  end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,8 +211,9 @@ module acs_correction (
           end
         end
         PREP_WAIT: prep_phase <= PREP_CATCH;
-        PREP_CATCH: prep_phase <= PREP_SUBTRACT;
-        PREP_SUBTRACT: prep_phase <= PREP_CHECK;
+        PREP_CATCH: prep_phase <= PREP_LOW;
+        PREP_LOW: prep_phase <= PREP_HIGH;
+        PREP_HIGH: prep_phase <= PREP_CHECK;
         PREP_CHECK: prep_phase <= invalid_now ? PREP_READY : PREP_DIVIDE;
         PREP_DIVIDE: begin
           if (divider_done) begin
@@ -223,8 +237,10 @@ module acs_correction (
     end
     if (prep_phase == PREP_CATCH) begin
       power_next <= rd_data0[0];
-    end else if (prep_phase == PREP_SUBTRACT) begin
-      power_next <= power_next - offset_next;
+    end else if (prep_phase == PREP_LOW) begin
+      {power_borrow, power_next[15:0]} <= {1'b0, power_next[15:0]} - {1'b0, offset_next[15:0]};
+    end else if (prep_phase == PREP_HIGH) begin
+      power_next[31:16] <= power_next[31:16] - offset_next[31:16] - 16'(power_borrow);
     end
     if (prep_phase == PREP_CHECK) begin
       invalid_next <= invalid_now;

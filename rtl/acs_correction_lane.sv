@@ -75,12 +75,15 @@ module acs_correction_lane (
     negative_product <= negative_scaled;
   end
 
-  // PRODUCT SUM
+  // PRODUCT SUM, LOW BITS
+  // Only bits 35:17 of the product are kept, so the low bits just give a carry into bit 17.
   logic [35:0] product_sum;
   logic [35:0] product_carry;
-  logic [35:0] product;
-  logic [18:0] measured;
-  logic        negative_measured;
+  logic [17:0] product_low;
+  logic [18:0] high_sum;
+  logic [18:0] high_carry;
+  logic        low_carry;
+  logic        negative_high;
 
   acs_correction_csa #(.WIDTH(36)) u_product_last (
     .a     (product_partial[0]),
@@ -90,11 +93,22 @@ module acs_correction_lane (
     .carry (product_carry)
   );
 
-  assign product = product_sum + product_carry;
+  assign product_low = {1'b0, product_sum[16:0]} + {1'b0, product_carry[16:0]};
 
   always_ff @(posedge clk) begin
-    measured <= 19'(product >> 17);
-    negative_measured <= negative_product;
+    high_sum <= product_sum[35:17];
+    high_carry <= product_carry[35:17];
+    low_carry <= product_low[17];
+    negative_high <= negative_product;
+  end
+
+  // PRODUCT SUM, HIGH BITS
+  logic [18:0] measured;
+  logic        negative_measured;
+
+  always_ff @(posedge clk) begin
+    measured <= high_sum + high_carry + 19'(low_carry);
+    negative_measured <= negative_high;
   end
 
   // TABLE LOOKUP
@@ -148,20 +162,25 @@ module acs_correction_lane (
     negative_slope <= negative_table;
   end
 
-  // CORRECTED VALUE
+  // SLOPE SUM
   logic [26:0] total;
   logic [16:0] interpolated;
-  logic [14:0] value;
-  logic        negative_value;
+  logic        negative_sum;
 
   assign total = slope_partial[0] + slope_partial[1];
-  assign interpolated = 17'(total >> 10);
 
   always_ff @(posedge clk) begin
-    value <= (|interpolated[16:15]) ? 15'h7FFF : interpolated[14:0];
-    negative_value <= negative_slope;
+    interpolated <= 17'(total >> 10);
+    negative_sum <= negative_slope;
   end
 
-  assign coefficient = negative_value ? -{1'b0, value} : {1'b0, value};
+  // CLAMP AND SIGN
+  logic [14:0] value;
+
+  assign value = (|interpolated[16:15]) ? 15'h7FFF : interpolated[14:0];
+
+  always_ff @(posedge clk) begin
+    coefficient <= negative_sum ? -{1'b0, value} : {1'b0, value};
+  end
 
 endmodule
