@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and worked concrete
+cases through it. Rows R1 to R10 are the first review's findings. Rows C1 to C4 come from a
+second review of the plan, done after the trial netlist was started. Each fault was fixed in the
+plan or the specification and has a bench run, a test or a flow check that shows it. Bench runs
+are named as they are selected (``+test=NAME``) in the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``sw_state`` steps on a frame boundary. The next frame has one state throughout, but its
+       long lags pair its samples with samples of the old state.
+     - high
+     - A frame is kept only if state and alignment were constant through it and the frame
+       before. The first frames after reset are discarded the same way.
+     - Bench run ``states`` (changes on and off a boundary), checked word for word against the
+       model. Model tests of the keep rule.
+   * - R2
+     - Each integrator decided the swap itself. With ``ro_ready`` low, a readout that ends
+       between two partitions' dumps splits one bank across two frame sets.
+     - high
+     - Frame control decides keep, state, first write, bank and swap once per frame and sends
+       the decision to every integrator as a frame tag, delayed by the partition's latency.
+     - Bench run ``backpressure``: every bank after an overrun matches the model on all four
+       partitions' lags.
+   * - R3
+     - Lag words still held the +9 product offset, so uncorrelated lags read about 2.5 and lag 0
+       read exactly 1.0, which Q1.15 cannot hold.
+     - high
+     - 2,304 per kept frame is removed from every word before the multiply. Coefficients are
+       saturated Q1.15, and lag 0 reads 0x7FFF.
+     - Bench run ``workload`` (every word against the model). Model tests of offset removal and
+       lag 0.
+   * - R4
+     - An overrun extension could add frames to a bank until a 32-bit word wrapped.
+     - high
+     - An integration counts frame periods, kept or discarded. Frames that end while the next
+       bank is still being read are discarded and counted as overrun frames.
+     - Bench run ``backpressure``: ``OVERRUN_FRAMES``, ``STATUS.OVERRUN``, the header flag, and
+       no header count above ``INT_FRAMES``.
+   * - R5
+     - One swap instant served both ends of the read-modify-write, so the last two writes of a
+       bank went to the next bank.
+     - medium
+     - The bank bit travels down the integrator pipeline with each read.
+     - Bench runs ``workload`` and ``backpressure``: lags 62 and 63 of every partition in the
+       first bank after each swap.
+   * - R6
+     - A misplaced frame bit cut a frame short and overwrote the shadows of a kept frame, or
+       stopped integration altogether.
+     - medium
+     - A misplaced bit lengthens the frame in progress to 64 to 127 cycles. That frame and the
+       next are discarded, and dumps stay at least 64 cycles apart.
+     - Bench run ``framebits`` (a misplaced and a missing frame bit). Model tests of the
+       alignment rule.
+   * - R7
+     - A reset of one domain cleared the register port's held address and data, so a Van Vleck
+       write landed on the control register.
+     - medium
+     - Holding registers are on neither reset and load only under the handshake. The interface
+       specification states the outcome of a transfer at each reset.
+     - Bench runs ``resets_alone`` and ``resets_min`` (each reset at its minimum length, alone
+       and together, asserted in each cycle of a transfer).
+   * - R8
+     - The slow digitizer view used +3.5 ns for both bounds, so the ss hold check of the
+       capture was optimistic.
+     - medium
+     - Every corner's view carries both bounds, +1.0 ns and +3.5 ns after ``clk_out``.
+     - ``tests/test_digitizer_sta.py`` reads each Liberty in OpenSTA and checks both bounds.
+       Hold at ss and ff in sign-off timing at the top.
+   * - R9
+     - The partition row sat on the keep-out, leaving the capture bus only the channel between
+       ``u_part1`` and ``u_part2``.
+     - medium
+     - A 60 um channel between the keep-out band and the partition row carries the capture bus,
+       the clock trunk and the partitions' south pins.
+     - ``scripts/check_floorplan.py`` on the placed top (channel height, keep-out blockages).
+   * - R10
+     - A chain hop between two partition trees had about 0.14 ns of hold margin for skew, so
+       21 bits per hop fail hold flat while both levels pass alone.
+     - medium
+     - Chain inputs carry a minimum input delay of -0.2 ns, so each partition pads its own
+       inputs. The top's tree holds the partition clock pins within 0.1 ns at ff.
+     - The partition SDC's chain budgets (early sign-off checks them). The flat timing script
+       reports the skew between partition clock pins.
+   * - C1
+     - The SRAM drops its read data soon after the rising edge that starts its next access,
+       but its Liberty has only a falling-edge output arc. A catch register clocked 1.5 ns
+       after its SRAM samples invalid data while setup and hold pass.
+     - high
+     - The plan bounds each read-catch register's clock arrival against its SRAM's clock pin at
+       both corners (see Timing budgets in the plan).
+     - The flat timing script checks that bound for every integrator and correction-unit catch
+       register. Not built yet: it comes with the routed top.
+   * - C2
+     - A Van Vleck table reload overlapping a readout mixed two tables in one bank, and an
+       ``INT_FRAMES`` write mid-integration had no defined outcome.
+     - medium
+     - ``INT_FRAMES`` is latched when an integration starts. The host writes a pending table
+       that is copied to the active one at each swap.
+     - Bench runs ``vvtable`` (a table write during a readout) and ``states`` (an
+       ``INT_FRAMES`` write mid-integration).
+   * - C3
+     - Scan capture drives both trees from one pulse, and the register port's holding
+       registers feed ``clk_corr`` registers directly. No mode timed that hold path.
+     - medium
+     - A third mode, ``capture`` (``test_mode`` 1, ``scan_en`` 0), times both trees on
+       ``clk_scan`` with no asynchronous groups.
+     - The capture SDC in every early and full sign-off run of the top.
+   * - C4
+     - The planned rows did not fit the 1,790 um die height once the 60 um macro spacing and
+       the integrator row were counted.
+     - medium
+     - The outline is derived from the stacked heights as well as the area, with a shallower
+       partition.
+     - ``flow/floorplan/top_floorplan.py`` derives it. ``scripts/check_floorplan.py`` checks the
+       placed top.

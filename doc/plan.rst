@@ -1,0 +1,391 @@
+Motril-ACS implementation plan
+==============================
+
+Motril-ACS is the 256-lag four-level autocorrelation spectrometer of a single-dish line-survey
+ASIC, built in sky130 with the sky130_fd_sc_hd cells. A digitizer macro samples one IF band at
+320 MS/s and hands four 2-bit codes per cycle to the correlator, which runs at 80 MHz. Four lag
+partitions in a chain form 256 lags, or 1,024 products per cycle. Each partition unloads its lag
+counters every frame into a ping-pong pair of 256 x 32 SRAMs, and after each swap a correction
+unit normalizes the finished bank, applies the Van Vleck table and streams it to the host
+interface. What is seen at the ports and registers is in the interface specification
+(``interface.rst``). This plan covers the structure, clocking, floorplan, budgets and power.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - ``lag_partition``
+     - ``lag_partition``
+     - ``u_part0`` .. ``u_part3``
+     - 64 lags: delay line, product lookups, 13-bit counters, shadow chain
+   * - ``motril_acs``
+     - ``motril_acs``
+     - top
+     - Capture, frame control, integrators, correction unit, register port, capture bus,
+       8 SRAMs ``sky130_sram_1kbyte_1rw1r_32x256_8``, the digitizer ``acs_digitizer``
+
+``LAGS_PER_PARTITION`` is 64, a package constant, because the hardened block takes no parameter
+override and 256 lags are needed for 1,024 products per cycle.
+
+Data path
+---------
+
+Capture
+   The digitizer's ``code`` and ``frame`` are caught on the falling edge of ``clk_corr`` by
+   registers just outside the keep-out, then retimed on the rising edge. The capture is then
+   independent of the tree depth (see Digitizer capture below).
+
+Frame control
+   A frame counter aligned to the frame bit, the keep rule, the integration and bank state, the
+   level-occupancy counters and the per-bank kept-frame counts. It decides each frame once, when
+   its dump leaves for ``u_part0``, and sends the decision as a frame tag (keep, state, first
+   write, bank, last) to each integrator, delayed by that partition's fixed dump latency.
+
+Lag partition
+   Reference and delayed streams enter on the west side, pass the 64 lags and leave on the east
+   side two cycles later (the delayed stream after another 16 stages). Four looked-up products
+   per lag and cycle are summed into a 13-bit counter. At a dump the counters move into the
+   shadow chain, which unloads lag 0 first, one lag per cycle, six cycles after the dump.
+
+Integrators
+   One per partition. Read on port 1 at {state, lag}, catch the data on the rising edge after the
+   SRAM's falling-edge output, add the 13-bit lag in one cycle, write on port 0 two cycles after
+   the read. The bank bit travels with each read.
+
+Correction unit
+   Offset removal, a shared sequential divider for the zero lag's reciprocal, two lanes of
+   multiply and Van Vleck lookup, the header and zero-lag power words and the valid/ready output.
+
+Register port
+   A four-phase handshake from ``clk_reg`` into ``clk_corr`` through two-stage synchronizers, with
+   held-stable address, data and read-data registers that are on neither reset.
+
+Capture bus
+   ``cap_in`` to ``cap_out`` through exactly two register stages, at a third and at two thirds of
+   the die's width.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - ``clk_corr``
+     - port ``adc_clk``, through the digitizer from ``clk_ref`` to ``clk_out``
+     - 12.5 ns
+     - func
+   * - ``clk_reg``
+     - port ``reg_clk``
+     - 50 ns
+     - func
+   * - ``clk_scan``
+     - port ``scan_clk``
+     - 50 ns
+     - shift, capture
+
+A clock mux wrapper at the root of each functional tree selects ``scan_clk`` while
+``test_mode`` is high. ``clk_corr`` and ``clk_reg`` are asynchronous and the register port is
+their only data crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Timed
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_corr`` and ``clk_reg``, asynchronous to each other
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk_scan`` on both trees, shift paths
+   * - ``capture``
+     - 1
+     - 0
+     - ``clk_scan`` on both trees, functional paths between them included
+
+The capture mode was added after the second review (case C3 in the review table). A capture
+pulse drives both trees, and the register port's holding registers feed ``clk_corr`` registers
+with no synchronizer, so hold between the two trees is checked there and nowhere else.
+
+Setup is checked at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty. Hold is checked at
+ss_100C_1v60 and ff_n40C_1v95 with 0.05 ns uncertainty. Power is taken at tt_025C_1v80.
+
+Both resets assert asynchronously and release through a reset synchronizer wrapper of their own
+domain. ``test_mode`` bypasses the synchronizers. Minimum lengths and what each reset clears are
+in the interface specification.
+
+Sizes
+-----
+
+The counts below come from the first synthesis of each level in the flow (Yosys with fast adder
+mapping, ss library), before scan replacement. The plan's estimates were 17,500 cells a partition
+and 15,000 for the top. We keep 64 lags and correct the planned sizes instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - First synthesis
+     - Cell area with scan flops
+   * - ``lag_partition``
+     - 17,500 cells
+     - 13,498 cells, 2,306 flops
+     - 138,797 um2
+   * - ``motril_acs`` own logic
+     - 15,000 cells
+     - 27,995 cells
+     - 279,493 um2
+
+The partition is smaller than estimated because the product lookups reduce to a few gates each
+and every offset product is even, so the counters hold half counts. The top is larger because the
+correction unit (about 12,700 cells) carries the active Van Vleck table, a 16-word output queue and
+two pipelined lanes, and the register map holds the pending table. Both copies of the table are
+needed to apply a new table only between banks. With four partitions the design has about 82,000
+cells before clock tree and repair buffers.
+
+Floorplan
+---------
+
+The outline is derived from both the stacked heights and the area, by
+``flow/floorplan/top_floorplan.py``. The partition's outline is derived from its cell area by
+``flow/floorplan/partition_floorplan.py``. Both write the flow's settings, so a change of the
+synthesized area is carried into the floorplan by running them again.
+
+Partition
+~~~~~~~~~
+
+The core is the cell area with scan flops at 52% utilization, 266,900 um2. We make it shallow so
+the die height fits (see below): 650 x 411 um, with a die of 659 x 422 um. Pins follow one plan
+for all four placements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``ref_in``, ``dly_in``, ``dump_in``, ``scan_in``
+   * - east
+     - ``ref_out``, ``dly_out``, ``dump_out``, ``scan_out`` at the heights of their west pins
+   * - north
+     - ``lag_data``, ``lag_valid``
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``
+
+The partition routes on met1 to met4, with its supply pins on met4.
+
+Top
+~~~
+
+Heights are stacked from the south edge. The SRAM rows are snapped so that each macro's top edge
+sits 0.8 um above a multiple of 6.9 um, which routes cleanly on sky130.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height (um)
+     - Contents
+   * - digitizer
+     - 260
+     - ``acs_digitizer`` at mid-edge, capture registers beside the keep-out
+   * - keep-out
+     - 40
+     - placement and routing blockage on every layer, a pin corridor on met2 only
+   * - south channel
+     - 60
+     - capture bus on met3, clock trunk, partitions' south pins
+   * - partition row
+     - 422
+     - ``u_part0`` to ``u_part3``, R0, 29.9 um channels
+   * - integrator row
+     - 80 or more
+     - integrators, bank select; at least 60 um of macro spacing
+   * - bank A
+     - 397.5
+     - ``u_sram_a0`` to ``a3``, MX: read port 1 faces the integrators
+   * - strip gap
+     - 60 or more
+     - write ports of bank A and bank B face each other across it
+   * - bank B
+     - 397.5
+     - ``u_sram_b0`` to ``b3``, R0
+   * - north band
+     - 50
+     - register port, ``sw_state`` and test pins
+
+The stack comes to 1,776 um of core height. The plan's first outline (1,790 um high with
+525 um partitions) could not hold it, which is case C4 of the review. The width is the larger of
+the partition row plus side bands (2,806 um) and the width that puts the top at 46%. The result is
+a core of 2,920 x 1,776 um and a die of 2,929 x 1,787 um, an outline of 1.64:1.
+
+The top's utilization is its own cells plus the SRAMs over the core less the partitions and the
+digitizer with its keep-out: (279,493 + 1,525,700) / (5,186,400 - 1,111,700 - 150,000) = 46%.
+
+The correction unit sits at the east end of the SRAM strips, next to the readout pins on the east
+edge. The capture bus enters on the west edge in the south channel's height range and leaves on
+the east edge at the same heights. The register port, switching state, reset and test pins are on
+the north edge.
+
+Digitizer keep-out
+~~~~~~~~~~~~~~~~~~
+
+The keep-out is 40 um wide on the digitizer's west, north and east sides, a placement blockage,
+and a routing obstruction on li1 and met1 to met5. Rows under it are cut, so no tap, fill or rail
+enters it, and the power grid stays out of it. The digitizer's own outputs (``clk_out``, ``code``,
+``frame``) leave its north edge on met2 through a corridor a few tracks wider than their pin
+cluster. This is the only opening, and only those nets can reach it.
+
+Timing budgets
+--------------
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the port registers (``at_mean_arrival`` in the
+SDC), so they hold whatever the tree's depth. Minimum delays are 0 ns. Drivers are
+``sky130_fd_sc_hd__buf_4`` and loads 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Inside the die
+   * - ``cap_in``, ``cap_out``
+     - ``clk_corr``
+     - 6.0 ns
+     - 6.0 ns
+     - 6.1 ns to stage 1 at a third of the width, and from stage 2 at two thirds
+   * - ``ro_ready``, ``ro_valid``, ``ro_data``, ``ro_last``
+     - ``clk_corr``
+     - 5.0 ns
+     - 5.6 ns
+     - about 6.5 ns, registers next to the east edge
+   * - ``sw_state``
+     - ``clk_corr``
+     - 5.0 ns
+     -
+     - 7.1 ns from the north edge to the frame control
+   * - ``reg_*``
+     - ``clk_reg``
+     - 22 ns
+     - 22 ns
+     - 27.6 ns of a 50 ns period
+
+The capture bus crosses about 1,000 um between stages. At roughly 0.5 ns per 500 um of buffered
+met3 at ss, a stage-to-stage hop takes about 1.5 ns of its 12.1 ns.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+One set of budgets serves all four placements. A chain hop runs from one partition's output
+register across a 30 um channel to the next one's input register.
+
+* Chain inputs arrive at most 1.5 ns after the mean clock arrival. The chain outputs' budget
+  is then 12.5 - 0.4 - 1.5 + 0.1 = 10.7 ns of output delay, which leaves 1.4 ns from the output
+  register to the pin.
+* Chain inputs carry a minimum input delay of -0.2 ns, so each partition pads its own input paths
+  for hold against a neighbour whose clock runs 0.2 ns early. The chain outputs' minimum output
+  delay is +0.2 ns for the same skew (case R10).
+* ``lag_data`` and ``lag_valid`` leave with 4.0 ns of output delay, which leaves 8 ns for the
+  top's wire to the integrator row above the partition.
+* ``rst_n`` comes from the top's reset synchronizer, with 4.0 ns of input delay for recovery.
+
+Digitizer capture
+~~~~~~~~~~~~~~~~~
+
+Data is valid 1.0 ns to 3.5 ns after ``clk_out`` at every corner. The capture registers take it
+on the falling edge, half a period after ``clk_out`` plus their own tree delay *T*. Setup needs
+3.5 + wire + setup + 0.4 < 6.25 + *T*, which holds for any *T* >= 0. Hold needs 1.0 + wire > *T* -
+6.25 + hold, which leaves about 1 ns at ss when *T* is 6 ns and about 4.5 ns at ff. So the capture
+is a hold question, worst at ss, and it can only be judged with views that carry the 1.0 ns bound
+at ss (case R8). The capture registers are clocked from a short branch next to the digitizer.
+
+SRAM read catch
+~~~~~~~~~~~~~~~
+
+An SRAM drives its read data after the falling edge and drops it about 1 ns after the next rising
+edge, when its next access starts. The integrator and correction-unit registers that catch the
+data on that rising edge must therefore be clocked no later than 0.5 ns after the SRAM's own clock
+pin, at ss and at ff. The SRAM's Liberty has no arc for this (case C1), so the flat timing script
+checks it for every catch register and fails on a violation. The clock tree puts the SRAMs and
+their catch registers on the same leaf level to keep the difference small.
+
+Integrator add
+~~~~~~~~~~~~~~
+
+The 32-bit add runs from the catch register to the SRAM's port 0 inputs, registered by the SRAM on
+the next rising edge. It takes a fast adder of about 3 ns at ss, which leaves room for the wire to
+the macro's pins across the integrator row.
+
+Clock tree
+----------
+
+The correlator tree starts at the digitizer's ``clk_out``, passes the clock mux next to it, and
+runs a trunk through the south channel to the partitions' south clock pins and up the
+columns between them to the integrators and SRAMs. Insertion delay from ``clk_out`` to every flop,
+the partitions' own trees included, is limited to 6.0 ns. We plan about 1.5 ns inside a partition
+and 2.5 ns from ``clk_out`` to a partition's clock pin at ss, and balance the top's own registers to
+the partitions' internal insertion. The four partition clock pins are held within 0.1 ns of each
+other at ff (case R10). The ``clk_reg`` tree is small and local to the north band.
+
+Power
+-----
+
+The partitions have a met1 rail and met4 strap grid with their supply pins on met4. The top has
+met4 and met5 straps and joins the partitions and SRAMs from met5. The digitizer's ``VDDA`` and
+``VSSA`` are fed from dedicated points on the south edge right below its supply pins, and no core
+strap enters the keep-out.
+
+Static IR drop is shared between the levels, since their drops add. We allow 1% inside a partition
+and 2% at the top, which keeps the core rails within 3%. ``VDDA`` is held to 2% at the top. The
+analysis takes 4 mA for each SRAM (7.2 mW) and 15 mA on ``VDDA`` for the digitizer (27 mW).
+
+Test
+----
+
+Full scan with clock gating. Scan flops replace plain flops after the floorplan, and chains are
+stitched by location after global placement. The clock gates are ``sky130_fd_sc_hd__sdlclkp``
+behind a wrapper, with the test enable on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Contents
+   * - 0 to 3
+     - start in the top, then the four chains of ``u_part0``, ``u_part1``, ``u_part2``, ``u_part3``
+       in chain order
+   * - 4 to 6
+     - the top's ``clk_corr`` registers
+   * - 7
+     - the top's ``clk_reg`` registers
+
+Falling-edge flops come first in their chain. No chain ends on the first stage of a synchronizer.
+
+Verification
+------------
+
+The interface specification and a Python reference model (``model/``) came before the RTL. The
+self-checking testbench was written from the specification by a different engineer from the RTL
+authors, and checks every readout word and register read against the model. Partitions are tested
+where they stand, by the top's bench. The bench's runs are listed in the review table against the
+cases they cover.
