@@ -40,7 +40,7 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": null,
+   "period_ns": 50.0,
    "target_ns": 50.0
   }
  ],
@@ -74,7 +74,8 @@
    "+test=framebits",
    "+test=nostate",
    "+test=resets_alone",
-   "+test=resets_min"
+   "+test=resets_min",
+   "+test=test_mode"
   ]
  },
  "spec": "doc/interface.rst",

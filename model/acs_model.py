@@ -47,6 +47,8 @@ READOUT_LIMIT = 1200  # ready cycles from the swap to the last word
 RESET_TAIL = 2        # cycles of reset after corr_rst_n rises
 REG_RESET_TAIL = 12   # two reg_clk cycles and a margin, in clk_corr cycles
 RESET_GUARD = 8       # no frame bit this close to a reset
+RELEASE_TAIL = 8      # release cycle of a held request to reg_ack fallen
+ACCEPT_LATE = 20      # reg_ack fallen to the next request taken, five reg_clk cycles
 
 
 class ScheduleError(Exception):
@@ -146,6 +148,7 @@ class RegOp:
     write: bool
     address: int
     data: int = 0
+    release: int = 0      # cycle from which the host may lower reg_req; 0 lowers it on the acknowledge
 
 
 @dataclass
@@ -254,6 +257,7 @@ class Model:
         self.levels = LEVELS[unpack_samples(stimulus.codes)]
         self.codes = unpack_samples(stimulus.codes).reshape(-1, SAMPLES_PER_CYCLE)
         self.ready_index = np.flatnonzero(np.asarray(stimulus.ready, dtype=bool))
+        self.queued = self.queue_times(stimulus.ops)
 
     def refuse(self, message):
         if self.strict:
@@ -266,10 +270,21 @@ class Model:
     def reg_resets(self):
         return [(reset.cycle, reset.cycle + reset.length) for reset in self.stimulus.resets if reset.reg]
 
+    @staticmethod
+    def queue_times(ops):
+        """Per op cycle, the latest cycle in which the port takes it after a held request before it."""
+        queued = {}
+        previous = None
+        for op in sorted(ops, key=lambda item: item.cycle):
+            if previous is not None and previous.release:
+                queued[op.cycle] = previous.release + RELEASE_TAIL + ACCEPT_LATE
+            previous = op
+        return queued
+
     def landing(self, cycle):
         """Cycles in which a request raised in this cycle can be performed on the clk_corr side."""
         first = cycle
-        last = cycle + LANDING
+        last = max(cycle, self.queued.get(cycle, cycle)) + LANDING
         for start, release in self.reg_resets():
             if start <= cycle <= release + REG_RESET_TAIL:
                 last = max(last, release + REG_RESET_TAIL + LANDING)

@@ -21,6 +21,7 @@ KIND_SWEEP = 6
 
 FIRST_FRAME_BIT = 64
 OP_SPACING = 48
+HELD_SPACING = 16
 POWER_ON_RESET = 18
 
 
@@ -73,8 +74,8 @@ class Case:
         samples = signal(self.rng, end - first, **options)
         self.codes[first:end] = pack(samples)
 
-    def write(self, cycle, address, data):
-        self.ops.append(acs.RegOp(cycle=cycle, write=True, address=address, data=data))
+    def write(self, cycle, address, data, release=0):
+        self.ops.append(acs.RegOp(cycle=cycle, write=True, address=address, data=data, release=release))
 
     def read(self, cycle, address):
         self.ops.append(acs.RegOp(cycle=cycle, write=False, address=address))
@@ -89,6 +90,8 @@ class Case:
             cut = any(before.cycle < cycle < after.cycle for cycle in resets)
             if after.cycle - before.cycle < OP_SPACING and not cut:
                 raise acs.ScheduleError(f"{self.name}: ops at {before.cycle} and {after.cycle} are too close")
+            if before.release and after.cycle - before.release < HELD_SPACING:
+                raise acs.ScheduleError(f"{self.name}: op at {after.cycle} is too close to the release at {before.release}")
         self.ops = ops
         return acs.Stimulus(codes=self.codes, frame=self.frame, state=self.state, ready=self.ready,
                             ops=ops, resets=sorted(self.resets, key=lambda reset: reset.cycle))
@@ -107,23 +110,24 @@ def write_case(case, result, folder):
     reads = {index: (expected, mask) for index, expected, mask in result.reads}
     rows = []
     for index, op in enumerate(stimulus.ops):
+        held = op.release - op.cycle if op.release else 0
         if op.write:
-            rows.append((KIND_WRITE, op.address, op.cycle, op.data, 0))
+            rows.append((KIND_WRITE, op.address, op.cycle, op.data, 0, held))
         else:
             expected, mask = reads[index]
-            rows.append((KIND_READ, op.address, op.cycle, expected, mask))
+            rows.append((KIND_READ, op.address, op.cycle, expected, mask, held))
     for reset in stimulus.resets:
         if reset.cycle == 0:
             continue
         kind = KIND_BOTH_RESETS if reset.corr and reset.reg else KIND_CORR_RESET if reset.corr else KIND_REG_RESET
-        rows.append((kind, 0, reset.cycle, reset.length, 0))
+        rows.append((kind, 0, reset.cycle, reset.length, 0, 0))
     if case.sweep is not None:
-        rows.append((KIND_SWEEP, 0, case.sweep, 0, 0))
+        rows.append((KIND_SWEEP, 0, case.sweep, 0, 0, 0))
     rows.sort(key=lambda row: (row[2], row[0]))
     with open(folder / "ops.hex", "w") as out:
         out.write(BANNER)
-        for kind, address, cycle, data, mask in rows:
-            out.write(f"{kind:02x}{address:02x}0000{cycle:08x}{data & 0xFFFFFFFF:08x}{mask & 0xFFFFFFFF:08x}\n")
+        for kind, address, cycle, data, mask, held in rows:
+            out.write(f"{kind:02x}{address:02x}{held:04x}{cycle:08x}{data & 0xFFFFFFFF:08x}{mask & 0xFFFFFFFF:08x}\n")
 
     with open(folder / "expect.hex", "w") as out:
         out.write(BANNER)
@@ -213,29 +217,43 @@ def vvtable():
 
 
 def backpressure():
-    case = Case("backpressure", 11700, seed=303)
+    case = Case("backpressure", 12600, seed=303)
     case.state[:] = 2
     enable_first(case)
     end0 = case.boundary(32)
     end1 = case.boundary(64)
     end2 = case.boundary(96)
     case.random_ready(end0, end0 + 600, 0.5)
-    stall_end = end2 + 3 * 64 + 40
-    case.ready[end1 + 40:stall_end] = 0
     case.read(end2 - 64 + 16, acs.STATUS)
     case.read(end2 + 2 * 64 + 16, acs.STATUS)
-    case.write(end2 + 3 * 64 + 16, acs.CONTROL, 0)
+
+    # overrun frames
+    # Bank B is held by ro_ready low, so every frame end from end2 on is an overrun frame until
+    # ENABLE is cleared, thirteen in all. The seventh is lengthened to 127 cycles by a misplaced
+    # frame bit. A STATUS.OVERRUN clear is raised before its end and held until after it, so
+    # the flag set by that frame must still read 1 once the request has fallen.
+    seventh = end2 + 7 * 64
+    case.write(seventh - 40, acs.STATUS, 1 << acs.STATUS_OVERRUN, release=seventh + 24)
+    case.read(seventh + 40, acs.STATUS)
+    phase = realign(case, seventh + 63)
+    case.read(phase + 64 + 16, acs.OVERRUN_FRAMES)
+    last = phase + 6 * 64
+    case.write(last + 16, acs.CONTROL, 0)
+    stall_end = last + 64
+    case.ready[end1 + 40:stall_end] = 0
     case.random_ready(stall_end, stall_end + 500, 0.6)
-    case.read(end2 + 6 * 64 + 16, acs.OVERRUN_FRAMES)
-    case.read(end2 + 7 * 64 + 16, acs.STATUS)
-    restart = end2 + 28 * 64 + 16
+    case.read(last + 3 * 64 + 16, acs.OVERRUN_FRAMES)
+    case.read(last + 4 * 64 + 16, acs.STATUS)
+
+    # restart
+    restart = phase + 31 * 64 + 16
     case.read(restart - 64, acs.STATUS)
     case.write(restart, acs.CONTROL, 1)
     case.write(restart + 64, acs.STATUS, 1 << acs.STATUS_OVERRUN)
     case.read(restart + 128, acs.STATUS)
     case.read(restart + 192, acs.OVERRUN_FRAMES)
-    case.read(end2 + 48 * 64 + 16, acs.BANKS_DONE)
-    case.read(end2 + 49 * 64 + 16, acs.STATUS)
+    case.read(restart + 20 * 64, acs.BANKS_DONE)
+    case.read(restart + 21 * 64, acs.STATUS)
     return case
 
 

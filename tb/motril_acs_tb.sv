@@ -138,7 +138,7 @@ module motril_acs_tb;
   logic [71:0] cap_history [4];
 
   always @(negedge adc_clk) begin
-    if (cycle >= 0) begin
+    if (cycle >= 0 && !scan_run) begin
       logic [11:0] now;
       logic [11:0] next;
       now = (cycle < cycles) ? stim[cycle] : 12'h800;
@@ -153,9 +153,10 @@ module motril_acs_tb;
 
   // CAPTURE BUS
   int cap_checked = 0;
+  bit scan_run = 1'b0;
 
   always @(posedge adc_clk) begin
-    if (cycle >= 3) begin
+    if (cycle >= 3 && !scan_run) begin
       if (cap_out !== cap_history[(cycle - 2) % 4]) begin
         fail($sformatf("cap_out %h, expected cap_in of cycle %0d %h", cap_out, cycle - 2, cap_history[(cycle - 2) % 4]));
       end
@@ -286,8 +287,9 @@ module motril_acs_tb;
   end
 
   // Status 0 completed, 1 abandoned by reg_rst_n before the acknowledge, 2 reset after it.
+  // With release_cycle set, reg_req stays high until that clk_corr cycle, however early reg_ack rises.
   task automatic transfer(input bit write, input logic [7:0] address, input logic [31:0] data, input int hold,
-                          output logic [31:0] read_data, output int status);
+                          output logic [31:0] read_data, output int status, input int release_cycle = 0);
     int count;
     status = 0;
     read_data = '0;
@@ -320,7 +322,7 @@ module motril_acs_tb;
     if (status == 0) begin
       read_data = reg_rdata;
       ack_rise_time = $realtime;
-      for (int index = 0; index < hold; index++) begin
+      for (int index = 0; index < hold || cycle < release_cycle; index++) begin
         @(posedge reg_clk);
         if (!reg_ack && reg_rst_n) fail("reg_ack fell while reg_req was high");
         if (reg_ack && reg_rdata !== read_data && !write) fail("reg_rdata changed while reg_ack was high");
@@ -401,10 +403,12 @@ module motril_acs_tb;
     logic [127:0] op;
     logic [31:0] value;
     int status;
+    int release_cycle;
     op = ops[index];
+    release_cycle = op[111:96] == 0 ? 0 : int'(op[95:64]) + int'(op[111:96]);
     reg_busy = 1'b1;
     if (op[127:120] == KIND_WRITE) begin
-      transfer(1'b1, op[119:112], op[63:32], 0, value, status);
+      transfer(1'b1, op[119:112], op[63:32], 0, value, status, release_cycle);
     end else begin
       read_check(op[119:112], op[63:32], op[31:0], $sformatf("read scheduled at cycle %0d", int'(op[95:64])));
     end
@@ -607,83 +611,199 @@ module motril_acs_tb;
     $display("%0d reset trials in %0.1f us", trials, ($realtime - start) / 1000.0);
   endtask
 
+
+  // TEST MODE
+  // Both domains run on scan_clk with scan_en low. Inputs change a quarter period after the
+  // rising edge, and cap_out is checked on each side of the falling edge, so a domain clocked
+  // on the wrong edge of scan_clk is seen.
+  real scan_period_ns;
+  bit  scan_capture_done = 1'b0;
+
+  initial begin
+    #3;
+    wait (scan_run);
+    forever #(scan_period_ns / 2.0) scan_clk = ~scan_clk;
+  end
+
+  task automatic scan_capture(input int count);
+    logic [71:0] sent [4];
+    for (int n = 0; n < count; n++) begin
+      @(posedge scan_clk);
+      #(scan_period_ns / 4.0);
+      cap_in = {$urandom, $urandom, $urandom};
+      sent[n % 4] = cap_in;
+      #(scan_period_ns / 8.0);
+      if (n >= 2 && cap_out !== sent[(n - 2) % 4]) begin
+        fail($sformatf("test mode: cap_out %h before the falling edge of scan cycle %0d, expected %h", cap_out, n,
+                       sent[(n - 2) % 4]));
+      end
+      #(scan_period_ns / 2.0);
+      if (n >= 2 && cap_out !== sent[(n - 2) % 4]) begin
+        fail($sformatf("test mode: cap_out %h after the falling edge of scan cycle %0d, expected %h", cap_out, n,
+                       sent[(n - 2) % 4]));
+      end
+      cap_checked++;
+    end
+    scan_capture_done = 1'b1;
+  endtask
+
+  task automatic scan_transfer(input bit write, input logic [7:0] address, input logic [31:0] data,
+                               output logic [31:0] read_data);
+    int count;
+    @(posedge scan_clk);
+    #(scan_period_ns / 4.0);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    count = 0;
+    do begin
+      @(negedge scan_clk);
+      count++;
+    end while (!reg_ack && count < 100);
+    if (!reg_ack) fail($sformatf("test mode: no reg_ack for address %h", address));
+    read_data = reg_rdata;
+    @(posedge scan_clk);
+    #(scan_period_ns / 4.0);
+    reg_req = 1'b0;
+    count = 0;
+    do begin
+      @(negedge scan_clk);
+      count++;
+    end while (reg_ack && count < 100);
+    if (reg_ack) fail($sformatf("test mode: reg_ack stuck high for address %h", address));
+  endtask
+
+  task automatic scan_read(input logic [7:0] address, input logic [31:0] want, input logic [31:0] mask);
+    logic [31:0] value;
+    scan_transfer(1'b0, address, '0, value);
+    if (((value ^ want) & mask) != 0) begin
+      fail($sformatf("test mode: read %h at %h, expected %h (mask %h)", value, address, want, mask));
+    end
+  endtask
+
+  task automatic test_mode_run();
+    logic [31:0] value;
+    scan_period_ns = 4.0 * period_ns;
+    acs_digitizer_stim::next_code = '0;
+    acs_digitizer_stim::next_frame = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    corr_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    scan_run = 1'b1;
+    fork
+      scan_capture(60);
+      begin
+        #(400.0 * scan_period_ns);
+        $display("BENCH FAIL %s: watchdog at %0t", test_name, $realtime);
+        $finish;
+      end
+    join_none
+
+    // resets act directly in test mode
+    repeat (4) @(posedge scan_clk);
+    #(scan_period_ns / 4.0);
+    corr_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    corr_reset_active = 1'b0;
+    repeat (3) @(posedge scan_clk);
+
+    scan_read(CONTROL, 32'h0, '1);
+    scan_read(INT_FRAMES, 32'd32, '1);
+    scan_transfer(1'b1, INT_FRAMES, 32'd77, value);
+    scan_read(INT_FRAMES, 32'd77, '1);
+    scan_transfer(1'b1, VV_TABLE + 8'd9, 32'h1234_5678, value);
+    scan_read(VV_TABLE + 8'd9, 32'h1234_5678, '1);
+    scan_read(VV_TABLE + 8'd10, identity_entry(10), '1);
+    scan_read(8'h02, 32'h0, 32'h0000_001E);
+    wait (scan_capture_done);
+    if (cap_checked < 58) fail($sformatf("test mode: only %0d capture cycles checked", cap_checked));
+    $display("test mode: %0d capture cycles checked", cap_checked);
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL: no +test=NAME");
       $finish;
     end
-    void'($value$plusargs("cases=%s", case_folder));
-    void'($value$plusargs("max_errors=%d", max_errors));
-    $readmemh(case_file("meta.hex"), meta);
-    cycles = int'(meta[0]);
-    word_count = int'(meta[1]);
-    op_count = int'(meta[2]);
-    epoch_count = int'(meta[3]);
-    bank_count = int'(meta[4]);
-    workload = meta[5][0];
-    reg_phase_ns = real'(meta[6]) / 1000.0;
-    begin
-      process main_process;
-      main_process = process::self();
-      main_process.srandom(int'(meta[7]));
-    end
-    if (cycles <= 0 || cycles > MAX_CYCLES || word_count > MAX_WORDS || op_count > MAX_OPS || epoch_count > MAX_EPOCHS
-        || bank_count > MAX_BANKS) begin
-      $display("BENCH FAIL %s: case files missing or too large", test_name);
-      $finish;
-    end
-    $readmemh(case_file("stim.hex"), stim, 0, cycles - 1);
-    if (op_count > 0) $readmemh(case_file("ops.hex"), ops, 0, op_count - 1);
-    if (word_count > 0) $readmemh(case_file("expect.hex"), expected, 0, word_count - 1);
-    $readmemh(case_file("epochs.hex"), epochs, 0, epoch_count - 1);
-    if (bank_count > 0) $readmemh(case_file("banks.hex"), banks, 0, bank_count - 1);
-    acs_digitizer_stim::next_code = stim[0][7:0];
-    acs_digitizer_stim::next_frame = stim[0][8];
-    $display("case %s: %0d cycles, %0d words, %0d operations", test_name, cycles, word_count, op_count);
-
-    // power-on reset of both domains
-    // The resets are asserted only after a few clock cycles from the random start, so that the
-    // reset synchronizers are seen to fall as well.
-    fork
+    // $finish ends the run only at the end of the time step, so the case run stays in its own branch.
+    if (test_name == "test_mode") begin
+      test_mode_run();
+    end else begin
+      void'($value$plusargs("cases=%s", case_folder));
+      void'($value$plusargs("max_errors=%d", max_errors));
+      $readmemh(case_file("meta.hex"), meta);
+      cycles = int'(meta[0]);
+      word_count = int'(meta[1]);
+      op_count = int'(meta[2]);
+      epoch_count = int'(meta[3]);
+      bank_count = int'(meta[4]);
+      workload = meta[5][0];
+      reg_phase_ns = real'(meta[6]) / 1000.0;
       begin
-        wait (cycle == 2);
-        @(negedge adc_clk);
-        corr_rst_n = 1'b0;
-        reg_rst_n = 1'b0;
-        wait (cycle == POWER_ON_RELEASE);
-        @(negedge adc_clk);
-        corr_rst_n = 1'b1;
-        corr_reset_active = 1'b0;
-        corr_quiet_until = cycle + 3;
+        process main_process;
+        main_process = process::self();
+        main_process.srandom(int'(meta[7]));
       end
-      begin
-        wait (cycle == 2);
-        @(negedge adc_clk);
-        #(RESET_NS);
-        @(negedge reg_clk);
-        reg_rst_n = 1'b1;
+      if (cycles <= 0 || cycles > MAX_CYCLES || word_count > MAX_WORDS || op_count > MAX_OPS || epoch_count > MAX_EPOCHS
+          || bank_count > MAX_BANKS) begin
+        $display("BENCH FAIL %s: case files missing or too large", test_name);
+        $finish;
       end
-    join_none
+      $readmemh(case_file("stim.hex"), stim, 0, cycles - 1);
+      if (op_count > 0) $readmemh(case_file("ops.hex"), ops, 0, op_count - 1);
+      if (word_count > 0) $readmemh(case_file("expect.hex"), expected, 0, word_count - 1);
+      $readmemh(case_file("epochs.hex"), epochs, 0, epoch_count - 1);
+      if (bank_count > 0) $readmemh(case_file("banks.hex"), banks, 0, bank_count - 1);
+      acs_digitizer_stim::next_code = stim[0][7:0];
+      acs_digitizer_stim::next_frame = stim[0][8];
+      $display("case %s: %0d cycles, %0d words, %0d operations", test_name, cycles, word_count, op_count);
 
-    fork
-      sequencer();
-    join_none
-    wait (cycle >= cycles && sequence_done);
-    @(negedge adc_clk);
+      // power-on reset of both domains
+      // The resets are asserted only after a few clock cycles from the random start, so that the
+      // reset synchronizers are seen to fall as well.
+      fork
+        begin
+          wait (cycle == 2);
+          @(negedge adc_clk);
+          corr_rst_n = 1'b0;
+          reg_rst_n = 1'b0;
+          wait (cycle == POWER_ON_RELEASE);
+          @(negedge adc_clk);
+          corr_rst_n = 1'b1;
+          corr_reset_active = 1'b0;
+          corr_quiet_until = cycle + 3;
+        end
+        begin
+          wait (cycle == 2);
+          @(negedge adc_clk);
+          #(RESET_NS);
+          @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+        end
+      join_none
 
-    if (epoch != epoch_count - 1) fail($sformatf("%0d clk_corr resets seen, the case has %0d", epoch, epoch_count - 1));
-    else if (pointer < int'(epochs[epoch][63:32]) || pointer > int'(epochs[epoch][31:0])) begin
-      fail($sformatf("%0d words moved, expected %0d to %0d", pointer, int'(epochs[epoch][63:32]), int'(epochs[epoch][31:0])));
-    end
-    $display("%0d words checked, %0d banks, %0d capture cycles checked", pointer, banks_seen, cap_checked);
-    if (workload) begin
-      if (steady_cycles == 0) fail("no steady-state bank in the workload");
-      else begin
-        $display("FIGURE products_per_cycle %0.1f", real'(steady_products) / real'(steady_cycles));
-        $display("FIGURE readout_cycles %0d", worst_readout);
-        if (real'(steady_products) / real'(steady_cycles) < 1024.0) fail("fewer than 1024 products per cycle");
-        if (worst_readout > 1200) fail("a readout took longer than 1200 cycles");
+      fork
+        sequencer();
+      join_none
+      wait (cycle >= cycles && sequence_done);
+      @(negedge adc_clk);
+
+      if (epoch != epoch_count - 1) fail($sformatf("%0d clk_corr resets seen, the case has %0d", epoch, epoch_count - 1));
+      else if (pointer < int'(epochs[epoch][63:32]) || pointer > int'(epochs[epoch][31:0])) begin
+        fail($sformatf("%0d words moved, expected %0d to %0d", pointer, int'(epochs[epoch][63:32]), int'(epochs[epoch][31:0])));
+      end
+      $display("%0d words checked, %0d banks, %0d capture cycles checked", pointer, banks_seen, cap_checked);
+      if (workload) begin
+        if (steady_cycles == 0) fail("no steady-state bank in the workload");
+        else begin
+          $display("FIGURE products_per_cycle %0.1f", real'(steady_products) / real'(steady_cycles));
+          $display("FIGURE readout_cycles %0d", worst_readout);
+          if (real'(steady_products) / real'(steady_cycles) < 1024.0) fail("fewer than 1024 products per cycle");
+          if (worst_readout > 1200) fail("a readout took longer than 1200 cycles");
+        end
       end
     end
     if (errors != 0) $display("BENCH FAIL %s: %0d errors", test_name, errors);

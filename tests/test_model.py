@@ -238,6 +238,26 @@ def test_write_near_frame_end_is_refused():
         acs.run(case)
 
 
+def test_request_after_held_write_lands_later():
+    case = stimulus(600, range(40, 600, 64))
+    case.ops = [acs.RegOp(cycle=150, write=True, address=acs.INT_FRAMES, data=40, release=250),
+                acs.RegOp(cycle=266, write=False, address=acs.INT_FRAMES)]
+    model = acs.Model(case)
+    assert model.landing(150) == (150, 150 + acs.LANDING)
+    assert model.landing(266) == (266, 250 + acs.RELEASE_TAIL + acs.ACCEPT_LATE + acs.LANDING)
+
+
+def test_held_clear_keeps_a_later_overrun():
+    case = make_cases.backpressure()
+    result = acs.run(case.stimulus())
+    overruns = [cycle for cycle, _, outcome in result.decisions if outcome == "overrun"]
+    assert len(overruns) == 13
+    held = next(op for op in case.ops if op.release)
+    assert held.cycle < overruns[6] < held.release
+    after = next(index for index, op in enumerate(case.ops) if op.cycle > held.release)
+    assert result.reads[[index for index, _, _ in result.reads].index(after)][1:] == (0x1D, 0xFFFFFFFF)
+
+
 # A BROKEN MODEL MUST FAIL
 def test_broken_model_fails():
     def without_offset(words, frames, table):

@@ -1,12 +1,16 @@
-// Unit test of two chained lag partitions against lag counts computed from the sample stream.
 `timescale 1ns / 1ps
 
 module lag_partition_tb;
   import acs_pkg::*;
 
   localparam int CYCLES = 1000;
-  localparam int CHAIN = 2;
   localparam int COUNT_MOD = 1 << COUNT_WIDTH;
+
+  // The partition is driven as the second one of the chain sees its inputs, so that its lags
+  // reach back past the first partition's 64.
+  localparam int POSITION = 1;
+  localparam int INPUT_SHIFT = PART_CHAIN_LATENCY * POSITION;
+  localparam int DELAY_SHIFT = INPUT_SHIFT + DELAY_STAGES * POSITION;
 
   // STIMULUS SCHEDULE
   // Frames of 64 cycles, one of 100 and one of 127, then a reset in the middle of an unload.
@@ -19,47 +23,49 @@ module lag_partition_tb;
   localparam int RESET_CYCLES = 3;
   localparam int FIRST_RESET_CYCLES = 4;
 
+  real period_ns = 12.5;
   logic clk = 1'b0;
-  logic rst_n;
+  logic rst_n = 1'b0;
   logic [7:0] word [CYCLES];
   logic dump [CYCLES];
   logic reset_low [CYCLES];
 
-  // CHAIN OF TWO PARTITIONS
-  logic [7:0]  ref_in [CHAIN+1];
-  logic [7:0]  dly_in [CHAIN+1];
-  logic        dump_in [CHAIN+1];
-  logic [12:0] lag_data [CHAIN];
-  logic        lag_valid [CHAIN];
-  logic [3:0]  scan_out [CHAIN];
-  logic [7:0]  word_in;
-  logic        dump_top;
+  // PARTITION
+  logic [7:0]  ref_in = '0;
+  logic [7:0]  dly_in = '0;
+  logic        dump_in = 1'b0;
+  logic [7:0]  ref_out;
+  logic [7:0]  dly_out;
+  logic        dump_out;
+  logic [12:0] lag_data;
+  logic        lag_valid;
+  logic [3:0]  scan_out;
 
-  assign ref_in[0] = word_in;
-  assign dly_in[0] = word_in;
-  assign dump_in[0] = dump_top;
+  lag_partition dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (1'b0),
+    .scan_in   (4'b0),
+    .scan_out  (scan_out),
+    .ref_in    (ref_in),
+    .dly_in    (dly_in),
+    .dump_in   (dump_in),
+    .ref_out   (ref_out),
+    .dly_out   (dly_out),
+    .dump_out  (dump_out),
+    .lag_data  (lag_data),
+    .lag_valid (lag_valid)
+  );
 
-  for (genvar p = 0; p < CHAIN; p++) begin : g_part
-    lag_partition u_part (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (1'b0),
-      .scan_in   (4'b0),
-      .scan_out  (scan_out[p]),
-      .ref_in    (ref_in[p]),
-      .dly_in    (dly_in[p]),
-      .dump_in   (dump_in[p]),
-      .ref_out   (ref_in[p+1]),
-      .dly_out   (dly_in[p+1]),
-      .dump_out  (dump_in[p+1]),
-      .lag_data  (lag_data[p]),
-      .lag_valid (lag_valid[p])
-    );
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #1;
+    forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  always #6.25 clk = ~clk;
+  // REFERENCE
+  int errors = 0;
 
-  // REFERENCE MODEL
   function automatic int weight(input logic [1:0] code);
     case (code)
       2'd0: weight = -3;
@@ -75,16 +81,18 @@ module lag_partition_tb;
     sample = w[2 * (index % 4) +: 2];
   endfunction
 
-  // Lag count of partition p over reference words first .. last - 1.
-  function automatic int lag_count(input int p, input int lag, input int first, input int last);
+  // Lag count over words first .. last - 1 of the chain's input stream.
+  function automatic int lag_count(input int lag, input int first, input int last);
     int total;
     total = 0;
     for (int t = first; t < last; t++) begin
       for (int k = 0; k < SAMPLES_PER_CYCLE; k++) begin
         int older;
-        older = 4 * t + k - LAGS_PER_PARTITION * p - lag;
+        older = 4 * t + k - LAGS_PER_PARTITION * POSITION - lag;
         if (older < 0) begin
-          $fatal(1, "schedule reaches before the first word (p %0d lag %0d word %0d)", p, lag, t);
+          $display("BENCH FAIL schedule reaches before the first word (lag %0d word %0d)", lag, t);
+          errors++;
+          return 0;
         end
         total += weight(sample(4 * t + k)) * weight(sample(older)) + PRODUCT_OFFSET;
       end
@@ -92,26 +100,24 @@ module lag_partition_tb;
     lag_count = total % COUNT_MOD;
   endfunction
 
-  logic        expect_valid [CHAIN][CYCLES];
-  int          expect_data [CHAIN][CYCLES];
+  logic expect_valid [CYCLES];
+  int   expect_data [CYCLES];
 
-  // Partition p sees the dump of word t at its pins in cycle t + 2p. A reset clears the
-  // arming, and the first dump after it only starts a count.
-  task automatic build_expectation(input int p);
+  // The partition sees the dump of word t at its pins in cycle t + INPUT_SHIFT. A reset clears
+  // the arming, and the first dump after it only starts a count.
+  task automatic build_expectation();
     bit armed;
     int previous;
-    int shift;
-    shift = PART_CHAIN_LATENCY * p;
     armed = 0;
     previous = 0;
     for (int c = 0; c < CYCLES; c++) begin
-      expect_valid[p][c] = 1'b0;
-      expect_data[p][c] = 0;
+      expect_valid[c] = 1'b0;
+      expect_data[c] = 0;
     end
     for (int c = 0; c < CYCLES; c++) begin
       if (reset_low[c]) begin
         armed = 0;
-      end else if (c >= shift && dump[c - shift]) begin
+      end else if (c >= INPUT_SHIFT && dump[c - INPUT_SHIFT]) begin
         if (armed) begin
           for (int lag = 0; lag < LAGS_PER_PARTITION; lag++) begin
             int when;
@@ -122,8 +128,8 @@ module lag_partition_tb;
               if (reset_low[r]) cut = 1;
             end
             if (when < CYCLES && !cut) begin
-              expect_valid[p][when] = 1'b1;
-              expect_data[p][when] = lag_count(p, lag, previous - shift, c - shift);
+              expect_valid[when] = 1'b1;
+              expect_data[when] = lag_count(lag, previous - INPUT_SHIFT, c - INPUT_SHIFT);
             end
           end
         end
@@ -134,52 +140,53 @@ module lag_partition_tb;
   endtask
 
   // CHECKS
-  int errors = 0;
   int data_checks = 0;
   int chain_checks = 0;
-  int valid_cycles [CHAIN];
+  int after_reset_checks = 0;
 
-  task automatic fail(input string what, input int p, input int c, input int seen, input int wanted);
+  task automatic fail(input string what, input int c, input int seen, input int wanted);
     errors++;
     if (errors <= 20) begin
-      $display("FAIL %s partition %0d cycle %0d: got %0d, expected %0d", what, p, c, seen, wanted);
+      $display("BENCH FAIL %s cycle %0d: got %0d, expected %0d", what, c, seen, wanted);
     end
   endtask
 
+  function automatic logic [7:0] word_at(input int index);
+    return index < 0 ? 8'd0 : word[index];
+  endfunction
+
   task automatic check_cycle(input int c);
-    for (int p = 0; p < CHAIN; p++) begin
-      int shift;
-      bit recent_reset;
-      shift = PART_CHAIN_LATENCY * (p + 1);
-      recent_reset = 0;
-      for (int r = c - 3; r < c; r++) begin
-        if (r >= 0 && reset_low[r]) recent_reset = 1;
-      end
+    int out_shift;
+    bit recent_reset;
+    out_shift = INPUT_SHIFT + PART_CHAIN_LATENCY;
+    recent_reset = 0;
+    for (int r = c - 3; r < c; r++) begin
+      if (r >= 0 && reset_low[r]) recent_reset = 1;
+    end
 
-      if (lag_valid[p] !== expect_valid[p][c]) begin
-        fail("lag_valid", p, c, lag_valid[p], expect_valid[p][c]);
+    if (lag_valid !== expect_valid[c]) begin
+      fail("lag_valid", c, lag_valid, expect_valid[c]);
+    end
+    if (!expect_valid[c] && c > RESET_START && c < RESET_START + 200) after_reset_checks++;
+    if (expect_valid[c]) begin
+      data_checks++;
+      if (lag_data !== 13'(expect_data[c])) begin
+        fail("lag_data", c, lag_data, expect_data[c]);
       end
-      if (expect_valid[p][c]) begin
-        valid_cycles[p]++;
-        data_checks++;
-        if (lag_data[p] !== 13'(expect_data[p][c])) begin
-          fail("lag_data", p, c, lag_data[p], expect_data[p][c]);
-        end
-      end
+    end
 
-      if (c >= shift) begin
-        chain_checks++;
-        if (ref_in[p+1] !== word[c - shift]) begin
-          fail("ref_out", p, c, ref_in[p+1], word[c - shift]);
-        end
-        if (!recent_reset && dump_in[p+1] !== dump[c - shift]) begin
-          fail("dump_out", p, c, dump_in[p+1], dump[c - shift]);
-        end
+    if (c >= out_shift) begin
+      chain_checks++;
+      if (ref_out !== word[c - out_shift]) begin
+        fail("ref_out", c, ref_out, word[c - out_shift]);
       end
-      if (c >= shift + DELAY_STAGES * (p + 1)) begin
-        if (dly_in[p+1] !== word[c - shift - DELAY_STAGES * (p + 1)]) begin
-          fail("dly_out", p, c, dly_in[p+1], word[c - shift - DELAY_STAGES * (p + 1)]);
-        end
+      if (!recent_reset && dump_out !== dump[c - out_shift]) begin
+        fail("dump_out", c, dump_out, dump[c - out_shift]);
+      end
+    end
+    if (c >= out_shift + DELAY_STAGES * (POSITION + 1)) begin
+      if (dly_out !== word[c - out_shift - DELAY_STAGES * (POSITION + 1)]) begin
+        fail("dly_out", c, dly_out, word[c - out_shift - DELAY_STAGES * (POSITION + 1)]);
       end
     end
   endtask
@@ -188,6 +195,7 @@ module lag_partition_tb;
   initial begin
     int seed;
     seed = 7;
+    void'($value$plusargs("seed=%d", seed));
     for (int c = 0; c < CYCLES; c++) begin
       word[c] = 8'($random(seed));
       dump[c] = 1'b0;
@@ -196,31 +204,33 @@ module lag_partition_tb;
     for (int d = 0; d < DUMPS; d++) begin
       dump[DUMP_CYCLE[10*d +: 10]] = 1'b1;
     end
-    for (int p = 0; p < CHAIN; p++) begin
-      build_expectation(p);
-      valid_cycles[p] = 0;
-    end
+    build_expectation();
 
-    rst_n = 1'b0;
-    word_in = 8'd0;
-    dump_top = 1'b0;
     for (int c = 0; c < CYCLES; c++) begin
       @(negedge clk);
       check_cycle(c);
-      word_in = word[c];
-      dump_top = dump[c];
+      ref_in = word_at(c - INPUT_SHIFT);
+      dly_in = word_at(c - DELAY_SHIFT);
+      dump_in = c >= INPUT_SHIFT ? dump[c - INPUT_SHIFT] : 1'b0;
       rst_n = !reset_low[c];
     end
 
-    for (int p = 0; p < CHAIN; p++) begin
-      $display("partition %0d: %0d lag words checked", p, valid_cycles[p]);
+    $display("chain checks %0d, lag words checked %0d, idle cycles checked after the reset %0d",
+             chain_checks, data_checks, after_reset_checks);
+    if (data_checks < 600) begin
+      $display("BENCH FAIL only %0d lag words checked", data_checks);
+      errors++;
     end
-    $display("chain checks %0d, lag data checks %0d, errors %0d", chain_checks, data_checks, errors);
-    if (errors != 0 || data_checks == 0) begin
-      $display("TEST FAILED");
-      $fatal(1);
-    end
-    $display("TEST PASSED");
+    if (errors != 0) $display("BENCH FAIL %0d errors", errors);
+    else $display("BENCH PASS");
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #1;
+    #(real'(CYCLES + 200) * period_ns * 2.0);
+    $display("BENCH FAIL watchdog");
     $finish;
   end
 

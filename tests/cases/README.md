@@ -10,7 +10,7 @@ Each folder is one run of `tb/motril_acs_tb.sv`, selected with `+test=NAME`.
 |---|---|
 | `meta.hex` | cycles, words, operations, epochs, banks, workload flag, `reg_clk` phase in ps, seed |
 | `stim.hex` | per digitizer cycle: `ro_ready` (bit 11), `sw_state` (10:9), frame bit (8), code word (7:0) |
-| `ops.hex` | kind, address, cycle, data or expected value, read mask |
+| `ops.hex` | kind, address, cycles from the scheduled cycle until `reg_req` may fall (0 lowers it on `reg_ack`), cycle, data or expected value, read mask |
 | `expect.hex` | readout words, with `ro_last` in bit 32 |
 | `epochs.hex` | at each `corr_rst_n` and at the end: words that must have moved, words that may have moved |
 | `banks.hex` | per bank: end of its last frame, `INT_FRAMES`, first word, latest last word, steady flag |
