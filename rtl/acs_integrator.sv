@@ -130,6 +130,7 @@ module acs_integrator
   logic                   write_final_q;
   logic [7:0]             write_addr_q;
   logic [31:0]            stored_q;                   // SRAM word caught on the rising edge
+  logic [COUNT_WIDTH-2:0] lag_half_q;                 // lag sum without its bit 0
   logic [COUNT_WIDTH-1:0] lag_q;
   logic                   bank_written_q;
 
@@ -155,8 +156,12 @@ module acs_integrator
 
   always_ff @(posedge clk) begin
     stored_q <= data_bank_q ? read_data_b : read_data_a;
-    lag_q <= lag_data;
+    lag_half_q <= lag_data[COUNT_WIDTH-1:1];
   end
+
+  // Every offset product is even, so the partition ties bit 0 of a lag sum to 0 and only the
+  // upper bits are registered here.
+  assign lag_q = {lag_half_q, 1'b0};
 
   // The add feeds the SRAM write port directly and is the one-cycle path of the integrator.
   assign write_en = write_valid_q && write_keep_q;
