@@ -41,3 +41,69 @@ reason = "every offset product is even, so the counters hold half counts and bit
 top = "lag_partition_tb"
 files = ["tests/unit/lag_partition_tb.sv"]
 plusargs = ["+seed=7"]
+
+# PORT BUDGETS
+# One set for all four placements, from the partition's SDC.
+[[timing.port]]
+name = "ref_in*"
+input_ns = [-0.2, 1.5]
+[[timing.port]]
+name = "dly_in*"
+input_ns = [-0.2, 1.5]
+[[timing.port]]
+name = "dump_in"
+input_ns = [-0.2, 1.5]
+[[timing.port]]
+name = "rst_n"
+input_ns = [-0.2, 4.0]
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.2, 5.0]
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.2, 20.0]
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+[[timing.port]]
+name = "ref_out*"
+modes = ["func"]
+output_ns = [0.2, 10.7]
+[[timing.port]]
+name = "dly_out*"
+modes = ["func"]
+output_ns = [0.2, 10.7]
+[[timing.port]]
+name = "dump_out"
+modes = ["func"]
+output_ns = [0.2, 10.7]
+[[timing.port]]
+name = "ref_out*"
+modes = ["shift"]
+output_ns = [0.2, 48.2]
+[[timing.port]]
+name = "dly_out*"
+modes = ["shift"]
+output_ns = [0.2, 48.2]
+[[timing.port]]
+name = "dump_out"
+modes = ["shift"]
+output_ns = [0.2, 48.2]
+[[timing.port]]
+name = "lag_*"
+output_ns = [0.0, 4.0]
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.2, 7.2]
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.2, 29.7]
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20

@@ -45,3 +45,45 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# PORT BUDGETS OF THE TEST PORTS AND TEST MODES
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+[[timing.port]]
+name = "cap_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+[[timing.port]]
+name = "ro_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.6]
+[[timing.port]]
+name = "sw_state"
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+[[timing.port]]
+name = "reg_rst_n"
+modes = ["shift", "capture"]
+input_ns = [0.0, 20.0]
+[[timing.port]]
+name = "reg_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 22.0]
+output_ns = [0.0, 22.0]
+[[timing.port]]
+name = "scan_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+[[timing.port]]
+name = "corr_rst_n"
+modes = ["shift", "capture"]
+input_ns = [0.0, 20.0]

@@ -1,0 +1,121 @@
+FLOW_MK := $(lastword $(MAKEFILE_LIST))
+PROJECT_ROOT := $(abspath $(dir $(FLOW_MK))..)
+FLOW_BUILD := $(PROJECT_ROOT)/build/flow
+FLOW_CORES ?= 4
+FLOW_PYTHON ?= python3
+
+# Runs a command with its output in a log, and shows the end of the log when it fails.
+logged = $(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)"; exit 1; }
+
+# PARTITION
+PARTITION_CONFIG := $(PROJECT_ROOT)/flow/lag_partition/config.mk
+PARTITION_WORK := $(FLOW_BUILD)/lag_partition
+PARTITION_RESULTS := $(PARTITION_WORK)/results/sky130hd/lag_partition/base
+PARTITION_VIEWS := $(PARTITION_WORK)/views
+PARTITION_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PARTITION_CONFIG) \
+                 WORK_HOME=$(PARTITION_WORK) NUM_CORES=$(FLOW_CORES)
+
+.PHONY: partition-synth partition-floorplan-plan partition-place partition-check partition-timing \
+        partition-cts partition-grt partition-route partition-final partition-views partition-clean
+
+partition-synth:
+	mkdir -p $(PARTITION_WORK)
+	$(call logged,$(PARTITION_ORFS) synth,$(PARTITION_WORK)/synth.log)
+
+# Rewrites flow/lag_partition/floorplan.mk from the synthesized netlist. Run it after an RTL change
+# that moves the cell area, and commit the result.
+partition-floorplan-plan: partition-synth
+	$(FLOW_PYTHON) $(PROJECT_ROOT)/flow/floorplan/partition_floorplan.py \
+	    --netlist $(PARTITION_RESULTS)/1_2_yosys.v \
+	    --output $(PROJECT_ROOT)/flow/lag_partition/floorplan.mk
+
+partition-place:
+	mkdir -p $(PARTITION_WORK)
+	$(call logged,$(PARTITION_ORFS) $(PARTITION_RESULTS)/3_3_place_gp.odb,$(PARTITION_WORK)/place.log)
+	$(MAKE) -f $(FLOW_MK) partition-check
+
+partition-check:
+	openroad -python -exit $(PROJECT_ROOT)/scripts/check_floorplan.py --level lag_partition \
+	    --config $(PARTITION_CONFIG) --odb $(PARTITION_RESULTS)/3_3_place_gp.odb \
+	    --netlist $(PARTITION_RESULTS)/1_2_yosys.v
+
+# Worst paths of a stage at both corners: STAGE (default 3_3_place_gp), MODE (default func) and
+# TIMING_PROPAGATED=1 once the tree is built.
+partition-timing:
+	$(call logged,$(PARTITION_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_timing.tcl \
+	    TIMING_ODB=$(PARTITION_RESULTS)/$(or $(STAGE),3_3_place_gp).odb ACS_SDC_MODE=$(or $(MODE),func) \
+	    TIMING_PROPAGATED=$(or $(TIMING_PROPAGATED),0),$(PARTITION_WORK)/timing_$(or $(STAGE),3_3_place_gp)_$(or $(MODE),func).log)
+
+partition-cts:
+	$(call logged,$(PARTITION_ORFS) cts,$(PARTITION_WORK)/cts.log)
+
+partition-grt:
+	$(call logged,$(PARTITION_ORFS) grt,$(PARTITION_WORK)/grt.log)
+
+partition-route:
+	$(call logged,$(PARTITION_ORFS) route,$(PARTITION_WORK)/route.log)
+
+partition-final:
+	$(call logged,$(PARTITION_ORFS) finish,$(PARTITION_WORK)/final.log)
+
+# Each corner's view is written in a session of its own. With several corners loaded, the fast view
+# takes the slow clock-to-output and hides hold misses at the top. The views come from the last
+# finished database, so run partition-final first.
+partition-views:
+	test -f $(PARTITION_RESULTS)/6_final.odb
+	mkdir -p $(PARTITION_VIEWS)
+	for corner in slow typical fast; do \
+	    $(call logged,$(PARTITION_ORFS) do-generate_abstract CORNERS=$$corner \
+	        TYPICAL_LIB_FILES=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib,$(PARTITION_WORK)/views_$$corner.log); \
+	    cp $(PARTITION_RESULTS)/lag_partition_$$corner.lib $(PARTITION_VIEWS)/ || exit 1; \
+	done
+	cp $(PARTITION_RESULTS)/lag_partition.lef $(PARTITION_RESULTS)/6_final.gds $(PARTITION_VIEWS)/
+
+partition-clean:
+	rm -rf $(PARTITION_WORK)
+
+# TOP
+TOP_CONFIG := $(PROJECT_ROOT)/flow/motril_acs/config.mk
+TOP_WORK := $(FLOW_BUILD)/motril_acs
+TOP_RESULTS := $(TOP_WORK)/results/sky130hd/motril_acs/base
+MACRO_VIEWS := $(FLOW_BUILD)/macros
+SRAM_NAME := sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+           NUM_CORES=$(FLOW_CORES) MACRO_VIEWS=$(MACRO_VIEWS) \
+           $(if $(PARTITION_VIEWS_EARLY),PARTITION_VIEWS=$(PARTITION_VIEWS_EARLY))
+
+.PHONY: macro-views top-synth top-floorplan-plan top-place top-check top-clean
+
+# Run-time copies of the SRAM views. The LEF gets antenna gate area on every input, which the kit's
+# LEF lacks, and the Liberty loses its 0.04 ns input slew limit, which stops repair at the slow corner.
+macro-views: $(MACRO_VIEWS)/$(SRAM_NAME).lef $(MACRO_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
+
+$(MACRO_VIEWS)/$(SRAM_NAME).lef: $(SRAM_KIT)/lef/$(SRAM_NAME).lef
+	mkdir -p $(MACRO_VIEWS)
+	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+$(MACRO_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+	mkdir -p $(MACRO_VIEWS)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+top-synth: macro-views
+	mkdir -p $(TOP_WORK)
+	$(call logged,$(TOP_ORFS) synth,$(TOP_WORK)/synth.log)
+
+# Rewrites flow/motril_acs/floorplan.mk and floorplan.tcl from the partition outline and the
+# synthesized top. Commit the result.
+top-floorplan-plan: top-synth
+	$(FLOW_PYTHON) $(PROJECT_ROOT)/flow/floorplan/top_floorplan.py --netlist $(TOP_RESULTS)/1_2_yosys.v
+
+top-place: macro-views
+	mkdir -p $(TOP_WORK)
+	$(call logged,$(TOP_ORFS) $(TOP_RESULTS)/3_3_place_gp.odb,$(TOP_WORK)/place.log)
+	$(MAKE) -f $(FLOW_MK) top-check
+
+top-check:
+	openroad -python -exit $(PROJECT_ROOT)/scripts/check_floorplan.py --level motril_acs \
+	    --config $(TOP_CONFIG) --odb $(TOP_RESULTS)/3_3_place_gp.odb --netlist $(TOP_RESULTS)/1_2_yosys.v
+
+top-clean:
+	rm -rf $(TOP_WORK)

@@ -1,0 +1,82 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+export FLOW_SCRIPTS_DIR = $(FLOW_SCRIPTS)
+
+export DESIGN_NAME = motril_acs
+export PLATFORM = sky130hd
+
+# MACRO VIEWS
+# The SRAM views are run-time copies made by flow/flow.mk: the Liberty without the 0.04 ns input
+# slew limit that stops repair at the slow corner, the LEF with antenna gate area on its inputs.
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/lag_partition/views
+MACRO_VIEWS ?= $(PROJECT_ROOT)/build/flow/macros
+DIGITIZER = $(PROJECT_ROOT)/macros/acs_digitizer
+export ADDITIONAL_LEFS = $(DIGITIZER)/acs_digitizer.lef \
+                         $(MACRO_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                         $(PARTITION_VIEWS)/lag_partition.lef
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/6_final.gds \
+                        $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+
+# SOURCES AND CONSTRAINTS
+# The partition and the digitizer come from their Liberty views, so their RTL stays out.
+export VERILOG_FILES = $(filter-out $(PROJECT_ROOT)/rtl/lag_%.sv $(PROJECT_ROOT)/rtl/acs_digitizer.sv, \
+                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/motril_acs.func.sdc
+export ACS_SDC_FILE = $(SDC_FILE)
+
+# CORNERS
+LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_LIB = $(MACRO_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(DIGITIZER)/acs_digitizer_ss_100C_1v60.lib \
+                        $(SRAM_LIB) $(PARTITION_VIEWS)/lag_partition_slow.lib
+export FAST_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(DIGITIZER)/acs_digitizer_ff_n40C_1v95.lib \
+                        $(SRAM_LIB) $(PARTITION_VIEWS)/lag_partition_fast.lib
+override export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 11000
+export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# FLOORPLAN
+# floorplan.mk and floorplan.tcl are written by flow/floorplan/top_floorplan.py.
+include $(FLOW_SCRIPTS)/motril_acs/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/motril_acs/floorplan.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/common/top_pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan/scan_replace.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+export MIN_CLK_ROUTING_LAYER = met3
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/common/tie_padding.tcl
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/common/tie_padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/common/post_cts.tcl
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/common/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/common/post_global_route.tcl
+
+# SCAN
+# Chains 0 to 3 run through the partitions and are wired in the RTL. The flow stitches 4 to 7.
+export SCAN_CHAINS = 4
+export SCAN_FIRST_CHAIN = 4
+export SCAN_DOMAINS = *u_corr_clock_mux* 3 *u_reg_clock_mux* 1
+export SCAN_NO_CHAIN_END = *meta_q*
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
