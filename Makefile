@@ -16,7 +16,10 @@ cases:
 
 # TESTS
 test:
-	$(PYTHON) -m pytest -q tests
+	$(PYTHON) -m pytest -q tests -m "not routed"
+
+test-routed:
+	$(PYTHON) -m pytest -q tests -m routed
 
 bench-top:
 	signoff run signoff/motril_acs.toml --only lock,design,bench --out $(SIGNOFF_OUT)/motril_acs.bench
@@ -39,3 +42,42 @@ early-top:
 
 ci:
 	bash .ci/run
+
+# OWN CHECKS
+# What the sign-off command leaves to the project: flat timing across both levels, insertion delay,
+# the capture bus's two stages, scan shift, a four-state simulation and the plan's utilizations.
+CHECKS_OUT := build/checks
+PARTITION_FINAL := build/signoff/lag_partition/layout/final.v
+PARTITION_SPEF := build/signoff/lag_partition/parasitics/{corner}.spef
+TOP_FINAL := build/signoff/motril_acs/layout/final.v
+TOP_SPEF := build/signoff/motril_acs/parasitics/{corner}.spef
+
+.PHONY: own-checks flat-timing clock-insertion capture-bus scan-shift four-state utilization test-routed
+
+flat-timing:
+	for mode in func shift capture; do \
+	    $(PYTHON) scripts/flat_sta.py timing --mode $$mode --top-netlist $(TOP_FINAL) --top-spef '$(TOP_SPEF)' \
+	        --partition-netlist $(PARTITION_FINAL) --partition-spef '$(PARTITION_SPEF)' \
+	        --out $(CHECKS_OUT)/flat || exit 1; \
+	done
+
+clock-insertion:
+	$(PYTHON) scripts/flat_sta.py insertion --top-netlist $(TOP_FINAL) --top-spef '$(TOP_SPEF)' \
+	    --partition-netlist $(PARTITION_FINAL) --partition-spef '$(PARTITION_SPEF)' --out $(CHECKS_OUT)/insertion
+
+capture-bus:
+	$(PYTHON) scripts/capture_bus_stages.py $(TOP_FINAL)
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift_sim.py --level lag_partition --netlist $(PARTITION_FINAL) --out $(CHECKS_OUT)/scan_partition
+	$(PYTHON) scripts/scan_shift_sim.py --level motril_acs --netlist $(TOP_FINAL) \
+	    --partition-netlist $(PARTITION_FINAL) --out $(CHECKS_OUT)/scan_top
+
+four-state:
+	$(PYTHON) scripts/four_state_sim.py --out $(CHECKS_OUT)/four_state
+
+utilization:
+	openroad -python -exit scripts/utilization.py --odb $(PARTITION_RESULTS)/6_final.odb
+	openroad -python -exit scripts/utilization.py --odb $(TOP_RESULTS)/6_final.odb
+
+own-checks: test-routed flat-timing clock-insertion capture-bus scan-shift four-state utilization
