@@ -50,7 +50,15 @@
   ],
   "seconds": 5,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=vvtable",
+   "+test=backpressure",
+   "+test=states",
+   "+test=framebits",
+   "+test=nostate",
+   "+test=resets_alone",
+   "+test=resets_min",
+   "+test=test_mode"
   ],
   "instance": "dut.u_part0"
  },

@@ -53,8 +53,9 @@ Lag partition
    per lag and cycle are summed into a 13-bit counter. At a dump the counters move into the
    shadow chain, which unloads lag 0 first, one lag per cycle, six cycles after the dump.
    ``lag_valid`` is high for the 64 unload cycles. The first dump after reset only restarts the
-   counters, since the frame before it is partial. Between unloads ``lag_data`` holds lag 63 of the
-   last frame until the next unload starts, so the port does not toggle while it is idle.
+   counters, since the frame before it is partial. Between unloads ``lag_data`` holds the last lag
+   unloaded (lag 63 after a whole unload) until the shadow load one cycle before the next lag 0,
+   when it reads 0, so the port does not toggle while it is idle.
 
 Integrators
    One per partition. Read on port 1 at {state, lag}, catch the data on the rising edge after the

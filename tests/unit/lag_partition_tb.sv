@@ -145,8 +145,9 @@ module lag_partition_tb;
       end
       if (!reset_low[c] && dump_pin[c]) begin
         if (armed) begin
-          if (c + 5 < CYCLES && !reset_between(c + 1, c + 4)) begin
-            shadow_load[c + 5] = 1'b1;
+          if (c + PART_UNLOAD_LATENCY - 1 < CYCLES &&
+              !reset_between(c + 1, c + PART_UNLOAD_LATENCY - 2)) begin
+            shadow_load[c + PART_UNLOAD_LATENCY - 1] = 1'b1;
           end
           if (c + PART_UNLOAD_LATENCY + LAGS_PER_PARTITION <= CYCLES &&
               !reset_between(c + 1, c + PART_UNLOAD_LATENCY + LAGS_PER_PARTITION - 2)) begin
