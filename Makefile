@@ -30,7 +30,8 @@ bench-partition:
 bench: bench-top bench-partition
 
 mutants:
-	signoff run signoff/motril_acs.toml --only mutants --out $(SIGNOFF_OUT)/motril_acs.mutants
+	signoff run signoff/motril_acs.toml --only mutants,coverage --out $(SIGNOFF_OUT)/motril_acs.mutants
+	signoff run signoff/lag_partition.toml --only mutants,coverage --out $(SIGNOFF_OUT)/lag_partition.mutants
 
 # EARLY SIGN-OFF
 early-partition:
