@@ -16,7 +16,8 @@ PARTITION_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PARTITION_CONFIG) \
                  WORK_HOME=$(PARTITION_WORK) NUM_CORES=$(FLOW_CORES)
 
 .PHONY: partition-synth partition-floorplan-plan partition-place partition-check partition-timing \
-        partition-cts partition-grt partition-route partition-final partition-views partition-clean
+        partition-cts partition-grt partition-route partition-final partition-views partition-placed-views \
+        partition-clean
 
 partition-synth:
 	mkdir -p $(PARTITION_WORK)
@@ -71,6 +72,19 @@ partition-views:
 	done
 	cp $(PARTITION_RESULTS)/lag_partition.lef $(PARTITION_RESULTS)/6_final.gds $(PARTITION_VIEWS)/
 
+# Views of the placed partition, for a top that starts before the partition is routed (CI). Its
+# timing is then an estimate with ideal clocks and placement parasitics.
+PARTITION_PLACED_VIEWS := $(PARTITION_WORK)/views_placed
+
+partition-placed-views:
+	test -f $(PARTITION_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(PARTITION_PLACED_VIEWS)
+	for corner in slow fast; do \
+	    $(call logged,$(PARTITION_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_3_place_gp CORNERS=$$corner,$(PARTITION_WORK)/views_placed_$$corner.log); \
+	    cp $(PARTITION_RESULTS)/lag_partition_$$corner.lib $(PARTITION_PLACED_VIEWS)/ || exit 1; \
+	done
+	cp $(PARTITION_RESULTS)/lag_partition.lef $(PARTITION_PLACED_VIEWS)/
+
 partition-clean:
 	rm -rf $(PARTITION_WORK)
 
@@ -81,11 +95,15 @@ TOP_RESULTS := $(TOP_WORK)/results/sky130hd/motril_acs/base
 MACRO_VIEWS := $(FLOW_BUILD)/macros
 SRAM_NAME := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+# The top is the large job and gets twice the partition's threads.
+TOP_CORES ?= 8
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-           NUM_CORES=$(FLOW_CORES) MACRO_VIEWS=$(MACRO_VIEWS) \
-           $(if $(PARTITION_VIEWS_EARLY),PARTITION_VIEWS=$(PARTITION_VIEWS_EARLY))
+           NUM_CORES=$(TOP_CORES) MACRO_VIEWS=$(MACRO_VIEWS) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)
 
-.PHONY: macro-views top-synth top-floorplan-plan top-place top-check top-clean
+# The top takes the routed partition's views, or those of the placed partition while it has none.
+TOP_PARTITION_VIEWS = $(if $(wildcard $(PARTITION_VIEWS)/lag_partition.lef),$(PARTITION_VIEWS),$(PARTITION_PLACED_VIEWS))
+
+.PHONY: macro-views top-synth top-floorplan-plan top-place top-check top-timing top-clean
 
 # Run-time copies of the SRAM views. The LEF gets antenna gate area on every input, which the kit's
 # LEF lacks, and the Liberty loses its 0.04 ns input slew limit, which stops repair at the slow corner.
@@ -99,7 +117,7 @@ $(MACRO_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8
 	mkdir -p $(MACRO_VIEWS)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
-top-synth: macro-views
+top-synth: macro-views $(if $(wildcard $(PARTITION_VIEWS)/lag_partition.lef),,partition-placed-views)
 	mkdir -p $(TOP_WORK)
 	$(call logged,$(TOP_ORFS) synth,$(TOP_WORK)/synth.log)
 
@@ -108,14 +126,21 @@ top-synth: macro-views
 top-floorplan-plan: top-synth
 	$(FLOW_PYTHON) $(PROJECT_ROOT)/flow/floorplan/top_floorplan.py --netlist $(TOP_RESULTS)/1_2_yosys.v
 
+# The top is judged once placement has repaired and legalized it, at 3_place.
 top-place: macro-views
 	mkdir -p $(TOP_WORK)
-	$(call logged,$(TOP_ORFS) $(TOP_RESULTS)/3_3_place_gp.odb,$(TOP_WORK)/place.log)
+	$(call logged,$(TOP_ORFS) $(TOP_RESULTS)/3_place.odb,$(TOP_WORK)/place.log)
 	$(MAKE) -f $(FLOW_MK) top-check
 
 top-check:
 	openroad -python -exit $(PROJECT_ROOT)/scripts/check_floorplan.py --level motril_acs \
-	    --config $(TOP_CONFIG) --odb $(TOP_RESULTS)/3_3_place_gp.odb --netlist $(TOP_RESULTS)/1_2_yosys.v
+	    --config $(TOP_CONFIG) --odb $(TOP_RESULTS)/3_place.odb --netlist $(TOP_RESULTS)/1_2_yosys.v
+
+# Worst paths of a stage at both corners, as partition-timing.
+top-timing:
+	$(call logged,$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_timing.tcl \
+	    TIMING_ODB=$(TOP_RESULTS)/$(or $(STAGE),3_place).odb ACS_SDC_FILE=$(PROJECT_ROOT)/constraints/motril_acs.$(or $(MODE),func).sdc \
+	    TIMING_PROPAGATED=$(or $(TIMING_PROPAGATED),0),$(TOP_WORK)/timing_$(or $(STAGE),3_place)_$(or $(MODE),func).log)
 
 top-clean:
 	rm -rf $(TOP_WORK)

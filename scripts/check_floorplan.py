@@ -228,7 +228,7 @@ def clock_falls(inst):
     return falling
 
 
-BUFFER = re.compile(r"__(clk)?buf_|__dlygate")
+BUFFER = re.compile(r"__(clk)?buf_|__clkdlybuf|__dlygate|__dlymetal")
 
 
 def buffered_loads(net, depth=8):

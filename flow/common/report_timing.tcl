@@ -42,5 +42,21 @@ print_paths [find_timing_paths -path_delay max -from [all_registers] -to [all_re
 report_checks -path_delay max -from [all_registers] -to [all_registers] -fields {fanout cap slew} -digits 3 \
     -corner slow
 
+# Worst slack and its logic depth for each top-level instance that holds an endpoint.
+puts "\nWORST SETUP PATH BY UNIT"
+set unit_worst [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+    set unit [lindex [split [get_full_name [get_property $path endpoint]] /] 0]
+    if {[dict exists $unit_worst $unit]} continue
+    set levels 0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} { incr levels }
+    }
+    dict set unit_worst $unit [format "%8.3f  levels %2d  %s -> %s" [get_property $path slack] [expr {$levels - 1}] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+dict for {unit line} $unit_worst { puts $line }
+
 puts "\nWORST HOLD ENDPOINTS"
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end

@@ -45,6 +45,7 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 # floorplan.mk and floorplan.tcl are written by flow/floorplan/top_floorplan.py.
 include $(FLOW_SCRIPTS)/motril_acs/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/motril_acs/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/motril_acs/channel_blockages.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/common/top_pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan/scan_replace.tcl
 
@@ -55,7 +56,11 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/post_global_place.tcl
+# The top is at 13% of its free area, so congestion is local, and the routability mode only inflated
+# the guides' neighbours and spread the correction unit over the die (runs 003 and 004).
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/motril_acs/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/motril_acs/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/common/tie_padding.tcl
 
 # TIMING REPAIR
@@ -63,9 +68,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/common/tie_padding.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/motril_acs/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/common/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/motril_acs/post_cts.tcl
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/common/pre_global_route.tcl

@@ -1,0 +1,5 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
+001,lag_partition,6_final,0.109,0.0,0.087,0,0,146581,-,partition routed by the first flow; top views written from it
+002,motril_acs,3_3_place_gp,-1.55,-17.06,-0.53,-,-,292897,-,register fences seeded; gpl regions diverged with blockages present; integrator add worst
+003,motril_acs,3_3_place_gp,-7.90,-400.36,-0.54,-,-,312467,-,correction unit guided east; region spread over SRAM column; guide dropped
+004,motril_acs,3_3_place_gp,-4.64,-186.65,-0.47,-,-,-,-,integrator guides with routability mode; +577% inflation spread the correction unit
