@@ -78,8 +78,13 @@ module acs_correction (
   // ACTIVE TABLE
   logic [31:0][31:0] active_table;
 
+  // The kept-frame counts are copied with the table, so the offset and header logic starts
+  // from registers of this unit and not from the frame control across the die.
+  logic [3:0][19:0] frames_copy;
+
   always_ff @(posedge table_clk) begin
     active_table <= vv_table_pending;
+    frames_copy <= state_frames;
   end
 
   // BUSY AND BANK
@@ -181,7 +186,7 @@ module acs_correction (
   logic [4:0]  divider_length;
   logic [17:0] divider_reciprocal;
 
-  assign prep_frames = state_frames[prep_state];
+  assign prep_frames = frames_copy[prep_state];
   assign prep_ready = (prep_phase == PREP_READY);
   assign prep_read = (prep_phase == PREP_READ) && !(issue_read && read_partition == 2'd0);
   assign invalid_now = (prep_frames == '0) || power_next[31] || (power_next == '0);
@@ -233,7 +238,8 @@ module acs_correction (
 
   always_ff @(posedge unit_clk) begin
     if (prep_read) begin
-      offset_next <= 32'(prep_frames) * 32'(acs_pkg::FRAME_OFFSET);
+      // 2,304 per frame is 2,048 + 256.
+      offset_next <= (32'(prep_frames) << 11) + (32'(prep_frames) << 8);
     end
     if (prep_phase == PREP_CATCH) begin
       power_next <= rd_data0[0];
