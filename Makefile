@@ -82,3 +82,16 @@ utilization:
 	openroad -python -exit scripts/utilization.py --odb $(TOP_RESULTS)/6_final.odb
 
 own-checks: test-routed flat-timing clock-insertion capture-bus scan-shift four-state utilization
+
+# FULL BUILD AND SIGN-OFF
+# Every level from its sources to GDS, a whole sign-off run at each level, then the project's own
+# checks. It runs outside CI and takes hours. Each step runs even if an earlier one failed, and the
+# target fails if any did.
+signoff:
+	status=0; \
+	$(MAKE) partition-views || status=1; \
+	signoff run signoff/lag_partition.toml || status=1; \
+	$(MAKE) top-synth top-place top-final || status=1; \
+	signoff run signoff/motril_acs.toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
