@@ -90,7 +90,15 @@ module acs_correction (
   // BUSY AND BANK
   logic moved;
 
-  assign done = moved & ro_last;
+  // done is registered, so ro_ready reaches only the output queue and not the frame control's
+  // bank state and counters.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= moved & ro_last;
+    end
+  end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
