@@ -3,3 +3,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 002,motril_acs,3_3_place_gp,-1.55,-17.06,-0.53,-,-,292897,-,register fences seeded; gpl regions diverged with blockages present; integrator add worst
 003,motril_acs,3_3_place_gp,-7.90,-400.36,-0.54,-,-,312467,-,correction unit guided east; region spread over SRAM column; guide dropped
 004,motril_acs,3_3_place_gp,-4.64,-186.65,-0.47,-,-,-,-,integrator guides with routability mode; +577% inflation spread the correction unit
+005,motril_acs,3_place,-5.07,-59.16,-0.51,-,-,326457,-,routability off; guides removed before legalization; correction unit logic depth with the area adder map
+006,motril_acs,3_place,-2.63,-45.55,-0.53,-,-,370356,-,speed recipe; WNS without the ro_ready to banks_done RTL path -0.10
