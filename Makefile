@@ -38,8 +38,12 @@ early-partition:
 	signoff run signoff/lag_partition.toml --early $(PARTITION_RESULTS)/3_3_place_gp.odb \
 	    --out $(SIGNOFF_OUT)/lag_partition.early
 
+# Without a routed partition the placed partition's views stand in.
+EARLY_PARTITION_VIEWS = $(if $(wildcard $(PARTITION_VIEWS)/lag_partition.lef),$(PARTITION_VIEWS),$(PARTITION_PLACED_VIEWS))
+
 early-top:
-	signoff run signoff/motril_acs.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/motril_acs.early
+	signoff run signoff/motril_acs.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/motril_acs.early \
+	    -D partition_views=$(patsubst $(CURDIR)/%,%,$(EARLY_PARTITION_VIEWS))
 
 ci:
 	bash .ci/run

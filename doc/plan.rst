@@ -152,14 +152,17 @@ and 15,000 for the top. We keep 64 lags and correct the planned sizes instead.
      - 138,797 um2
    * - ``motril_acs`` own logic
      - 15,000 cells
-     - 27,995 cells
-     - 279,493 um2
+     - 27,995 cells (area mapping); 45,112 cells (speed mapping, used)
+     - 279,493 um2; 323,674 um2
 
-The partition is smaller than estimated because the product lookups reduce to a few gates each
+The top is synthesized for speed, with no adder map and without ABC in Yosys's own pass. Placed
+with the area mapping, the correction unit missed the period by 5 ns (run 005); with the speed
+mapping its worst path was -0.10 ns (run 006), for 17% more area. The partition keeps the area
+mapping and meets timing with it. The partition is smaller than estimated because the product lookups reduce to a few gates each
 and every offset product is even, so the counters hold half counts. The top is larger because the
 correction unit (about 12,700 cells) carries the active Van Vleck table, a 16-word output queue and
 two pipelined lanes, and the register map holds the pending table. Both copies of the table are
-needed to apply a new table only between banks. With four partitions the design has about 82,000
+needed to apply a new table only between banks. With four partitions the design has about 99,000
 cells before clock tree and repair buffers.
 
 Floorplan
@@ -236,13 +239,17 @@ sits 0.8 um above a multiple of 6.9 um, which routes cleanly on sky130.
 The stack comes to 1,776 um of core height. The plan's first outline (1,790 um high with
 525 um partitions) could not hold it, which is case C4 of the review. The width is the larger of
 the partition row plus side bands (2,806 um) and the width that puts the top at 46%. The result is
-a core of 2,920 x 1,776 um and a die of 2,929 x 1,787 um, an outline of 1.64:1.
+a core of 2,973.9 x 1,776.2 um and a die of 2,983.1 x 1,787.0 um, an outline of 1.67:1. The
+first outline, from the area mapping, was 2,929 x 1,787 um (1.64:1).
 
 The top's utilization is its own cells plus the SRAMs over the core less the partitions and the
-digitizer with its keep-out: (279,493 + 1,525,700) / (5,186,400 - 1,111,700 - 150,000) = 46%.
+digitizer with its keep-out, which the generator sets to 46% from the synthesized cell area with
+scan flops. With the first, area-mapped netlist that was (279,493 + 1,525,700) /
+(5,186,400 - 1,111,700 - 150,000) = 46%.
 
-The correction unit sits at the east end of the SRAM strips, next to the readout pins on the east
-edge. The capture bus enters on the west edge in the south channel's height range and leaves on
+The correction unit sits between the middle SRAM columns, where it reads all eight SRAMs. The
+plan first put it at the east end, but its 171,000 um2 of cells do not fit the 185,000 um2 band
+there at the placement density, and guiding it there cost 7.9 ns of setup slack (run 003). The capture bus enters on the west edge in the south channel's height range and leaves on
 the east edge at the same heights. The register port, switching state, reset and test pins are on
 the north edge.
 

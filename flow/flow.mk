@@ -60,10 +60,9 @@ partition-final:
 	$(call logged,$(PARTITION_ORFS) finish,$(PARTITION_WORK)/final.log)
 
 # Each corner's view is written in a session of its own. With several corners loaded, the fast view
-# takes the slow clock-to-output and hides hold misses at the top. The views come from the last
-# finished database, so run partition-final first.
-partition-views:
-	test -f $(PARTITION_RESULTS)/6_final.odb
+# takes the slow clock-to-output and hides hold misses at the top. The views come from the finished
+# database, which is built first where it is missing or stale.
+partition-views: partition-final
 	mkdir -p $(PARTITION_VIEWS)
 	for corner in slow typical fast; do \
 	    $(call logged,$(PARTITION_ORFS) do-generate_abstract CORNERS=$$corner \
@@ -79,8 +78,9 @@ PARTITION_PLACED_VIEWS := $(PARTITION_WORK)/views_placed
 partition-placed-views:
 	test -f $(PARTITION_RESULTS)/3_3_place_gp.odb
 	mkdir -p $(PARTITION_PLACED_VIEWS)
-	for corner in slow fast; do \
-	    $(call logged,$(PARTITION_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_3_place_gp CORNERS=$$corner,$(PARTITION_WORK)/views_placed_$$corner.log); \
+	for corner in slow typical fast; do \
+	    $(call logged,$(PARTITION_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_3_place_gp CORNERS=$$corner \
+	        TYPICAL_LIB_FILES=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib,$(PARTITION_WORK)/views_placed_$$corner.log); \
 	    cp $(PARTITION_RESULTS)/lag_partition_$$corner.lib $(PARTITION_PLACED_VIEWS)/ || exit 1; \
 	done
 	cp $(PARTITION_RESULTS)/lag_partition.lef $(PARTITION_PLACED_VIEWS)/
@@ -103,7 +103,8 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_W
 # The top takes the routed partition's views, or those of the placed partition while it has none.
 TOP_PARTITION_VIEWS = $(if $(wildcard $(PARTITION_VIEWS)/lag_partition.lef),$(PARTITION_VIEWS),$(PARTITION_PLACED_VIEWS))
 
-.PHONY: macro-views top-synth top-floorplan-plan top-place top-check top-timing top-clean
+.PHONY: macro-views top-synth top-floorplan-plan top-place top-check top-cts top-grt top-route top-final \
+        top-timing top-clean
 
 # Run-time copies of the SRAM views. The LEF gets antenna gate area on every input, which the kit's
 # LEF lacks, and the Liberty loses its 0.04 ns input slew limit, which stops repair at the slow corner.
@@ -135,6 +136,18 @@ top-place: macro-views
 top-check:
 	openroad -python -exit $(PROJECT_ROOT)/scripts/check_floorplan.py --level motril_acs \
 	    --config $(TOP_CONFIG) --odb $(TOP_RESULTS)/3_place.odb --netlist $(TOP_RESULTS)/1_2_yosys.v
+
+top-cts:
+	$(call logged,$(TOP_ORFS) cts,$(TOP_WORK)/cts.log)
+
+top-grt:
+	$(call logged,$(TOP_ORFS) grt,$(TOP_WORK)/grt.log)
+
+top-route:
+	$(call logged,$(TOP_ORFS) route,$(TOP_WORK)/route.log)
+
+top-final:
+	$(call logged,$(TOP_ORFS) finish,$(TOP_WORK)/final.log)
 
 # Worst paths of a stage at both corners, as partition-timing.
 top-timing:

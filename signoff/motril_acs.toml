@@ -1,6 +1,10 @@
 include = "signoff/motril_acs.limits.toml"
 design = "designs/motril_acs.json"
 
+# The partition's views: the routed ones, or those of the placed partition for early sign-off in CI.
+[vars]
+partition_views = "build/flow/lag_partition/views"
+
 [files]
 synth = "build/flow/motril_acs/results/sky130hd/motril_acs/base/1_2_yosys.v"
 odb = "build/flow/motril_acs/results/sky130hd/motril_acs/base/6_final.odb"
@@ -31,9 +35,9 @@ model = ["macros/acs_digitizer/acs_digitizer_model.sv"]
 
 [[macro]]
 name = "lag_partition"
-lef = "build/flow/lag_partition/views/lag_partition.lef"
+lef = "$partition_views/lag_partition.lef"
 gds = "build/flow/lag_partition/views/6_final.gds"
-lib = { slow = "build/flow/lag_partition/views/lag_partition_slow.lib", typical = "build/flow/lag_partition/views/lag_partition_typical.lib", fast = "build/flow/lag_partition/views/lag_partition_fast.lib" }
+lib = { slow = "$partition_views/lag_partition_slow.lib", typical = "$partition_views/lag_partition_typical.lib", fast = "$partition_views/lag_partition_fast.lib" }
 
 [[timing.analog_port]]
 name = ["adc_vin_p", "adc_vin_n"]

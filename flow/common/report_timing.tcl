@@ -46,7 +46,7 @@ report_checks -path_delay max -from [all_registers] -to [all_registers] -fields 
 puts "\nWORST SETUP PATH BY UNIT"
 set unit_worst [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
-    set unit [lindex [split [get_full_name [get_property $path endpoint]] /] 0]
+    set unit [regsub {\[\d+\]$} [lindex [split [get_full_name [get_property $path endpoint]] /] 0] {}]
     if {[dict exists $unit_worst $unit]} continue
     set levels 0
     foreach point [get_property $path points] {

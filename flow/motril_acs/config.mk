@@ -38,6 +38,11 @@ override export LIB_FILES = $(SLOW_LIB_FILES)
 # SYNTHESIS
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
+# The correction unit's adders need the speed recipe. With the kit's adder map and Yosys's own ABC
+# pass, the offset product and the lanes' sums took 24 to 45 levels and missed by up to 5 ns at
+# placement. Without them, the same paths kept 6.7 to 9.0 ns at synthesis, for 17% more area.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 11000
 export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
@@ -61,7 +66,9 @@ export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/motril_acs/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/motril_acs/post_global_place.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/common/tie_padding.tcl
+# The tie cells' padding crashed the legalizer here (signal 11 in dpl::PlacementDRC::checkPadding)
+# once the correction unit changed, so placement legalizes without it and the clock tree step, which
+# legalizes again, sets it.
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 0.1

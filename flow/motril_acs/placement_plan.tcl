@@ -58,14 +58,15 @@ proc fence_plan {} {
 
     # CAPTURE BUS STAGES
     # Stage 1 sits a third of the way across the core and stage 2 two thirds, both in the south
-    # channel above the keep-out band. Synthesis names stage 2 after the output port it drives.
+    # channel above the keep-out band. Synthesis names stage 2 after the output port it drives. The
+    # fences leave room for repair to upsize the flops and for the taps in them.
     set core_width [expr {[$core xMax] - [$core xMin]}]
     set pattern {^u_capture_bus/cap_stage1_q}
     lappend plan capture_stage1 $pattern [fence_box [fence_insts $pattern] \
-        [expr {[$core xMin] + $core_width / 3}] $channel_bottom $channel_height 0.5]
+        [expr {[$core xMin] + $core_width / 3}] $channel_bottom $channel_height 0.3]
     set pattern {^u_capture_bus/(cap_stage2_q|cap_out)}
     lappend plan capture_stage2 $pattern [fence_box [fence_insts $pattern] \
-        [expr {[$core xMin] + 2 * $core_width / 3}] $channel_bottom $channel_height 0.5]
+        [expr {[$core xMin] + 2 * $core_width / 3}] $channel_bottom $channel_height 0.3]
 
     # DIGITIZER CAPTURE
     # The falling-edge capture registers sit right above the keep-out, at the met2 corridor that the
@@ -80,7 +81,7 @@ proc fence_plan {} {
     }
     set pattern {^u_capture/(code|frame)_fall_q}
     lappend plan digitizer_capture $pattern [fence_box [fence_insts $pattern] \
-        [expr {($corridor_left + $corridor_right) / 2}] $channel_bottom [expr {4 * $row_height}] 0.4]
+        [expr {($corridor_left + $corridor_right) / 2}] $channel_bottom [expr {4 * $row_height}] 0.3]
     return $plan
 }
 
@@ -182,24 +183,22 @@ proc blockage_lift {} {
         lassign $area left bottom right top
         foreach row [$block getRows] {
             set row_box [$row getBBox]
-            if {[$row_box yMin] >= $top || [$row_box yMax] <= $bottom} continue
-            if {[$row_box xMax] <= $left || [$row_box xMin] >= $right} continue
+            lassign [list [$row_box xMin] [$row_box yMin] [$row_box xMax] [$row_box yMax]] x_low y_low x_high y_high
+            if {$y_low >= $top || $y_high <= $bottom || $x_high <= $left || $x_low >= $right} continue
             set site [$row getSite]
             set step [$site getWidth]
-            lappend ::lifted_rows [list [$row getName] [$site getName] [$row_box xMin] [$row_box yMin] \
-                [$row getOrient] [$row getSiteCount] $step]
+            set name [$row getName]
+            set orient [$row getOrient]
+            lappend ::lifted_rows [list $name [$site getName] $x_low $y_low $orient [$row getSiteCount] $step]
             odb::dbRow_destroy $row
-            set west_sites [expr {max(0, ($left - [$row_box xMin]) / $step)}]
-            set east_start [expr {[$row_box xMin] + (($right - [$row_box xMin] + $step - 1) / $step) * $step}]
-            set east_sites [expr {max(0, ([$row_box xMax] - $east_start) / $step)}]
-            set row_name [lindex $::lifted_rows end 0]
+            set west_sites [expr {max(0, ($left - $x_low) / $step)}]
+            set east_start [expr {$x_low + (($right - $x_low + $step - 1) / $step) * $step}]
+            set east_sites [expr {max(0, ($x_high - $east_start) / $step)}]
             if {$west_sites > 0} {
-                odb::dbRow_create $block ${row_name}_lift_west $site [$row_box xMin] [$row_box yMin] \
-                    [lindex $::lifted_rows end 4] HORIZONTAL $west_sites $step
+                odb::dbRow_create $block ${name}_lift_west $site $x_low $y_low $orient HORIZONTAL $west_sites $step
             }
             if {$east_sites > 0} {
-                odb::dbRow_create $block ${row_name}_lift_east $site $east_start [$row_box yMin] \
-                    [lindex $::lifted_rows end 4] HORIZONTAL $east_sites $step
+                odb::dbRow_create $block ${name}_lift_east $site $east_start $y_low $orient HORIZONTAL $east_sites $step
             }
         }
     }

@@ -18,18 +18,46 @@ proc free_running {net} {
     return 1
 }
 
+# Registers that the SRAM's read data reaches through logic, found by a walk forward from its
+# output pins.
+proc read_catchers {inst} {
+    set catchers {}
+    set frontier {}
+    foreach iterm [$inst getITerms] {
+        if {[regexp {^dout} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend frontier [$iterm getNet] }
+    }
+    set seen [dict create]
+    for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set cell [$load getInst]
+                if {[dict exists $seen [$cell getName]] || [[$cell getMaster] isBlock]} continue
+                dict set seen [$cell getName] 1
+                if {[$cell findITerm CLK] ne "NULL"} {
+                    lappend catchers $cell
+                    continue
+                }
+                foreach output [$cell getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $catchers
+}
+
 set block [ord::get_db_block]
 foreach saved $::sram_clock_pins {
     lassign $saved inst_name pin net_name
     set inst [$block findInst $inst_name]
-    set catchers [get_cells -of_objects [all_fanout -flat -endpoints_only \
-        -from [get_pins "$inst_name/dout*"]]]
+    set catchers [read_catchers $inst]
     set sram_box [$inst getBBox]
     set best ""
     set best_distance 0
-    foreach cell $catchers {
-        set catcher [$block findInst [get_full_name $cell]]
-        if {$catcher eq "NULL" || [$catcher findITerm CLK] eq "NULL"} continue
+    foreach catcher $catchers {
         set leaf [[$catcher findITerm CLK] getNet]
         if {$leaf eq "NULL" || ![free_running $leaf]} continue
         lassign [$catcher getLocation] x y

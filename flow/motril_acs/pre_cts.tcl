@@ -14,3 +14,22 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 utl::info FLW 961 "Took [llength $::sram_clock_pins] SRAM clock pins off the clock tree."
+
+# TREE ROOTS
+# The correlator clock reaches the core through the digitizer, and the tree builder stops at a macro
+# pin, so it would find one sink on adc_clk and build nothing. The trees are therefore rooted at the
+# clock muxes' outputs by name, and every net that a clock gate drives is listed too, since a listed
+# root gets no tree behind its gates otherwise.
+set clock_roots {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^u_(corr|reg)_clock_mux/} [$inst getName]] && [regexp {__mux2} $master]} {
+        lappend clock_roots [[$inst findITerm X] getNet]
+    } elseif {[regexp {__s?dlclkp} $master]} {
+        lappend clock_roots [[$inst findITerm GCLK] getNet]
+    }
+}
+# The names go to the tree builder as one space-separated word, with their escapes intact.
+set root_names [join [lmap net $clock_roots { $net getName }] " "]
+set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -clk_nets {$root_names}"
+utl::info FLW 964 "Clock trees rooted at [llength $clock_roots] nets: the two clock muxes and the clock gates."
