@@ -99,8 +99,9 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - high
      - The plan bounds each read-catch register's clock arrival against its SRAM's clock pin at
        both corners (see Timing budgets in the plan).
-     - The flat timing script checks that bound for every integrator and correction-unit catch
-       register. Not built yet: it comes with the routed top.
+     - ``scripts/flat_timing.tcl`` checks that bound for every integrator and correction-unit
+       catch register. At the clock tree stage (run 008) the integrators meet it and the correction
+       unit's catch registers miss it by about 2 ns. Open, listed as ``sram_read_catch``.
    * - C2
      - A Van Vleck table reload overlapping a readout mixed two tables in one bank, and an
        ``INT_FRAMES`` write mid-integration had no defined outcome.
@@ -115,7 +116,8 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - medium
      - A third mode, ``capture`` (``test_mode`` 1, ``scan_en`` 0), times both trees on
        ``clk_scan`` with no asynchronous groups.
-     - The capture SDC in every early and full sign-off run of the top.
+     - The capture SDC in every early and full sign-off run of the top. Early sign-off passes its
+       constraints; hold in capture mode is judged once the top is routed.
    * - C4
      - The planned rows did not fit the 1,790 um die height once the 60 um macro spacing and
        the integrator row were counted.
