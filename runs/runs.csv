@@ -1,9 +1,9 @@
 run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
-001,lag_partition,6_final,0.109,0.0,0.087,0,0,146581,-,partition routed by the first flow; top views written from it
-002,motril_acs,3_3_place_gp,-1.55,-17.06,-0.53,-,-,292897,-,register fences seeded; gpl regions diverged with blockages present; integrator add worst
-003,motril_acs,3_3_place_gp,-7.90,-400.36,-0.54,-,-,312467,-,correction unit guided east; region spread over SRAM column; guide dropped
-004,motril_acs,3_3_place_gp,-4.64,-186.65,-0.47,-,-,-,-,integrator guides with routability mode; +577% inflation spread the correction unit
-005,motril_acs,3_place,-5.07,-59.16,-0.51,-,-,326457,-,routability off; guides removed before legalization; correction unit logic depth with the area adder map
-006,motril_acs,3_place,-2.63,-45.55,-0.53,-,-,370356,-,speed recipe; WNS without the ro_ready to banks_done RTL path -0.10
-007,motril_acs,3_place,-0.48,-1.11,-0.51,-,-,372527,-,correction registers its done pulse; tie padding crashed legalization and was dropped at placement
-008,motril_acs,4_cts,0.14,0.0,0.10,-,-,-,-,trees rooted at clock muxes and gates; gated branches 2 ns late; grt stopped at DRT-0073 on u_digitizer/clk_ref
+001,lag_partition,6_final,0.109,0.0,0.087,0,0,146581,4fd8818,partition routed by the first flow; top views written from it
+002,motril_acs,3_3_place_gp,-1.55,-17.06,-0.53,-,-,292897,2d44891,register fences seeded; gpl regions diverged with blockages present; integrator add worst
+003,motril_acs,3_3_place_gp,-7.90,-400.36,-0.54,-,-,312467,2d44891,correction unit guided east; region spread over SRAM column; guide dropped
+004,motril_acs,3_3_place_gp,-4.64,-186.65,-0.47,-,-,-,2d44891,integrator guides with routability mode; +577% inflation spread the correction unit
+005,motril_acs,3_place,-5.07,-59.16,-0.51,-,-,326457,2d44891,routability off; guides removed before legalization; correction unit logic depth with the area adder map
+006,motril_acs,3_place,-2.63,-45.55,-0.53,-,-,370356,bdcbb3c,speed recipe; WNS without the ro_ready to banks_done RTL path -0.10
+007,motril_acs,3_place,-0.48,-1.11,-0.51,-,-,372527,bdcbb3c,correction registers its done pulse; tie padding crashed legalization and was dropped at placement
+008,motril_acs,4_cts,0.14,0.0,0.10,-,-,-,bdcbb3c,trees rooted at clock muxes and gates; gated branches 2 ns late; grt stopped at DRT-0073 on u_digitizer/clk_ref
