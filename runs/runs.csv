@@ -7,6 +7,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 006,motril_acs,3_place,-2.63,-45.55,-0.53,-,-,370356,bdcbb3c,speed recipe; WNS without the ro_ready to banks_done RTL path -0.10
 007,motril_acs,3_place,-0.48,-1.11,-0.51,-,-,372527,bdcbb3c,correction registers its done pulse; tie padding crashed legalization and was dropped at placement
 008,motril_acs,4_cts,0.14,0.0,0.10,-,-,-,bdcbb3c,trees rooted at clock muxes and gates; gated branches 2 ns late; grt stopped at DRT-0073 on u_digitizer/clk_ref
-009,motril_acs,5_1_grt,-,-,-,35548,-,-,-,digitizer LEF obstruction at wide-metal spacing fixes DRT-0073; grt stopped unconverged; overflow is a lower bound (report cut at 20000 gcells) and lies mostly over macros
-010,motril_acs,5_1_grt,-,-,-,-,-,-,-,grt probes: lower layer adjustments and half met5 grid leave overflow over macros unchanged; floorplan and placement change needed
-011,motril_acs,5_1_grt,-,-,-,72328,-,-,-,grt probes with net groups removed: 68885 without SRAM nets; 12939 without correction-internal nets; 7685 without any correction net (rest over SRAM strips)
+009,motril_acs,5_1_grt,-,-,-,35548,-,-,4ab8a29,digitizer LEF obstruction at wide-metal spacing fixes DRT-0073; grt stopped unconverged; overflow is a lower bound (report cut at 20000 gcells) and lies mostly over macros
+010,motril_acs,5_1_grt,-,-,-,-,-,-,4ab8a29,grt probes: lower layer adjustments and half met5 grid leave overflow over macros unchanged; floorplan and placement change needed
+011,motril_acs,5_1_grt,-,-,-,72328,-,-,4ab8a29,grt probes with net groups removed: 68885 without SRAM nets; 12939 without correction-internal nets; 7685 without any correction net (rest over SRAM strips)

@@ -36,7 +36,10 @@ figure, with the run that made it.
 | `motril_acs` routed, flat timing, digitizer capture, top IR drop, DRC, LVS | sign-off | not reached | | |
 
 Open: the top has not been routed, so it has no sign-off run, no flat timing and no extracted
-figure. The insertion delay and the correction unit's read-catch bound are missed at the clock tree
+figure. Its global routing does not converge (runs 009 to 011): the correction unit, most of the
+top's logic, is spread over the south channel and the gaps between SRAM columns, and its nets must
+cross the macro rows, where only met5 runs. The next placement keeps the unit compact, with a
+register stage on the read data next to each SRAM column, and widens the column gaps. The insertion delay and the correction unit's read-catch bound are missed at the clock tree
 stage. Figures resting on the SRAM's typical-only Liberty (with 10% derate) are estimates.
 
 ## Documents
