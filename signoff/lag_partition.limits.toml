@@ -36,3 +36,8 @@ uncertainty_ns = [0.05, 0.4]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.4]
+
+# The partition's outline at the specified 52% starting utilization (frozen RTL, cell area with scan flops).
+[[goal]]
+figure = "die_area_um2"
+max = 280000

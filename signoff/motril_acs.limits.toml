@@ -85,3 +85,8 @@ min = 1024
 [[goal]]
 figure = "bench_readout_cycles"
 max = 1200
+
+# The top's outline at the specified 46% starting utilization with the SRAMs, about 1.6:1 (frozen RTL).
+[[goal]]
+figure = "die_area_um2"
+max = 5350000
