@@ -58,6 +58,7 @@
    "+test=nostate",
    "+test=resets_alone",
    "+test=resets_min",
+   "+test=resets_unload",
    "+test=test_mode"
   ],
   "instance": "dut.u_part0"

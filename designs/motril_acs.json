@@ -75,6 +75,7 @@
    "+test=nostate",
    "+test=resets_alone",
    "+test=resets_min",
+   "+test=resets_unload",
    "+test=test_mode"
   ]
  },

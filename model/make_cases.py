@@ -388,7 +388,31 @@ def resets_min():
     return case
 
 
-RUNS = [workload, vvtable, backpressure, states, framebits, nostate, resets_alone, resets_min]
+def resets_unload():
+    case = Case("resets_unload", 14336, seed=909, reg_phase_ps=24100)
+    case.state[:] = 1
+    enable_first(case)
+
+    # resets in the unload
+    # Offsets of 12, 40 and 70 cycles after a boundary stop u_part1 at lags 2, 30 and 60 of its
+    # unload. The second release comes 8 cycles before a frame bit, and the frame bit that would
+    # fall in the third reset is left out. The first kept frame after each reset is the only
+    # state 1 frame of the next bank, so its sums are read out alone, over the state 1 words that
+    # bank A held before the reset.
+    trials = ((54, 12, 16), (110, 40, 16), (166, 70, 20))
+    cuts = [case.boundary(index) + offset for index, offset, _ in trials]
+    for (index, offset, length), following in zip(trials, cuts[1:] + [case.cycles]):
+        cut = case.boundary(index) + offset
+        release = cut + length
+        case.frame[cut - acs.RESET_GUARD:release + acs.RESET_GUARD] = 0
+        case.resets.append(acs.Reset(cycle=cut, corr=True, reg=False, length=length))
+        case.write(release + 1, acs.CONTROL, 1)
+        first_bit = release + int(np.flatnonzero(case.frame[release:])[0])
+        case.state[first_bit + 2 * acs.FRAME_CYCLES:following] = 2
+    return case
+
+
+RUNS = [workload, vvtable, backpressure, states, framebits, nostate, resets_alone, resets_min, resets_unload]
 
 
 def summary(case, result, rows):

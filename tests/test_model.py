@@ -258,6 +258,21 @@ def test_held_clear_keeps_a_later_overrun():
     assert result.reads[[index for index, _, _ in result.reads].index(after)][1:] == (0x1D, 0xFFFFFFFF)
 
 
+def test_first_kept_frame_after_each_reset_is_read_alone():
+    case = make_cases.resets_unload()
+    result = acs.run(case.stimulus())
+    levels = acs.LEVELS[acs.unpack_samples(case.codes)]
+    resets = [reset for reset in case.resets if reset.cycle > 0]
+    after = [bank for bank in result.banks if bank.epoch > 0]
+    assert len(resets) == len(after) == 3
+    for reset, bank in zip(resets, after):
+        first_kept = next(frame for frame in result.frames if frame.start > reset.cycle and frame.kept)
+        assert (bank.bank, bank.counts) == (0, [0, 1, 29, 0])
+        assert first_kept.state == 1
+        assert (bank.sums[1] == acs.frame_lags(levels, first_kept.start, first_kept.end)).all()
+    assert all(must == moved for must, moved in result.epochs)
+
+
 # A BROKEN MODEL MUST FAIL
 def test_broken_model_fails():
     def without_offset(words, frames, table):
