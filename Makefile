@@ -4,6 +4,7 @@ PYTHON ?= python3
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include flow/handoff.mk
 
 .PHONY: views cases test bench-top bench-partition bench mutants early-partition early-top ci signoff
 

@@ -4,6 +4,7 @@ set failures {}
 set slow [string match ss_* $flat_corner]
 set skew_limit 0.1
 set catch_limit 0.5
+set full_report [flat_setting REPORT 0]
 
 # SETUP AND HOLD
 # Setup is judged at the slow corner only, hold at both.
@@ -19,6 +20,43 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
+
+# CHECK TYPES
+# Full reports only: every endpoint counted under its check, and the three worst paths of setup,
+# hold, recovery and removal in full. Endpoint pins outlive the search, path ends do not.
+if {$full_report} {
+    set checks [dict create]
+    foreach side {max min} {
+        foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+            dict lappend checks [$end check_role] [list [get_property $end slack] [get_property $end endpoint] $side]
+        }
+    }
+    foreach role {setup hold recovery removal} {
+        if {![dict exists $checks $role]} { puts "CHECK $role none" }
+    }
+    dict for {role ends} $checks {
+        set worst ""
+        set total 0.0
+        set violating 0
+        foreach end $ends {
+            set slack [lindex $end 0]
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+                incr violating
+            }
+        }
+        puts [format "CHECK %s %d endpoints, worst %.3f ns, tns %.3f ns, %d violating" $role [llength $ends] \
+            $worst $total $violating]
+    }
+    foreach role {setup hold recovery removal} {
+        if {![dict exists $checks $role]} continue
+        puts "WORST $role PATHS"
+        foreach end [lrange [lsort -real -index 0 [dict get $checks $role]] 0 2] {
+            report_checks -path_delay [lindex $end 2] -to [lindex $end 1] -format full_clock_expanded -digits 3
+        }
+    }
+}
 
 if {!$flat_whole} {
     puts "FLAT TIMING PARTIAL: partition alone, so partition clock pins, boundary paths and SRAM catch are not measured"
@@ -67,6 +105,9 @@ proc boundary_paths {label args} {
         puts [format "BOUNDARY %s %s slack %.3f from %s to %s" $label $side $slack \
             [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
         if {$slack < 0 && ($side eq "min" || $::slow)} { lappend failures [format "%s %s slack %.3f" $label $side $slack] }
+        if {$::full_report} {
+            report_checks -path_delay $side {*}$args -format full_clock_expanded -digits 3
+        }
     }
 }
 
@@ -83,6 +124,17 @@ for {set part 0} {$part < 3} {incr part} {
 for {set part 0} {$part < 4} {incr part} {
     if {$flat_mode ne "func"} continue
     boundary_paths "lag_data u_part$part to integrator" -through [get_pins "u_part$part/lag_data*"]
+}
+# Full reports also take the worst paths through every partition pin.
+if {$full_report} {
+    foreach instance $flat_partitions {
+        set inputs {}
+        foreach pin [get_pins -filter "direction == input" $instance/*] {
+            if {[get_full_name $pin] ne "$instance/clk"} { lappend inputs $pin }
+        }
+        boundary_paths "into $instance" -through $inputs
+        boundary_paths "out of $instance" -through [get_pins -filter "direction == output" $instance/*]
+    }
 }
 
 # SRAM READ CATCH

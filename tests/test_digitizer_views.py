@@ -287,6 +287,9 @@ def check_liberty(path, table, corner):
             kind = group["attrs"]["bus_type"]
             types = {child["args"][0]: child for child in children(library, "type")}
             assert int(types[kind]["attrs"]["bit_width"]) == pin["bits"], f"{pin['name']} width"
+            # An arc on one bit replaces the bus arcs for that bit in the timer.
+            for bit in children(group, "pin"):
+                assert not children(bit, "timing"), f"{bit['args'][0]} has arcs of its own"
         assert group["attrs"].get("direction") == pin["direction"], f"{pin['name']} direction"
         if pin["direction"] == "input":
             assert close(group["attrs"]["capacitance"], pin["capacitance_pf"]), f"{pin['name']} capacitance"
@@ -371,6 +374,8 @@ def test_figures_match_specification():
     table = figures()
     assert (table["macro"]["width_um"], table["macro"]["height_um"]) == (420.0, 260.0)
     assert (table["window"]["valid_min_ns"], table["window"]["valid_max_ns"]) == (1.0, 3.5)
+    assert (table["window"]["launch_pin"], table["window"]["clock_pin"]) == ("clk_ref", "clk_out")
+    assert table["window"]["pins"] == ["code", "frame"]
     assert table["window"]["valid_min_ns"] < table["window"]["model_change_ns"] < table["window"]["valid_max_ns"]
     assert (table["supply"]["power"], table["supply"]["volts"], table["supply"]["current_ma"]) == ("VDDA", 1.8, 15.0)
     assert [corner["name"] for corner in table["corner"]] == ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
@@ -560,6 +565,23 @@ def test_liberty_check_rejects_merged_arcs(tmp_path):
     path = mutated_copy(tmp_path, "acs_digitizer_tt_025C_1v80.lib", '"window_late"', '"window_early"')
     with pytest.raises(AssertionError, match="share an sdf_cond"):
         check_liberty(path, table, tt)
+
+
+def test_liberty_check_rejects_arc_on_one_bit(tmp_path):
+    table = figures()
+    ff = next(corner for corner in table["corner"] if corner["name"] == "ff_n40C_1v95")
+    early = ('pin (code[3]) { timing () { related_pin : "clk_ref" ; timing_type : rising_edge ; '
+             'cell_rise (scalar) { values ("0.95") ; } cell_fall (scalar) { values ("0.95") ; } } }')
+    path = mutated_copy(tmp_path, "acs_digitizer_ff_n40C_1v95.lib", "bus_type : acs_digitizer_code ;",
+                        f"bus_type : acs_digitizer_code ;\n      {early}")
+    with pytest.raises(AssertionError, match="code\\[3\\] has arcs of its own"):
+        check_liberty(path, table, ff)
+
+
+def test_lef_check_rejects_wrong_outline(tmp_path):
+    path = mutated_copy(tmp_path, "acs_digitizer.lef", "SIZE 420.0 BY 260.0", "SIZE 420.0 BY 250.0")
+    with pytest.raises(AssertionError, match="size \\(420.0, 250.0\\)"):
+        check_lef(path, figures())
 
 
 def test_lef_check_rejects_missing_obstruction(tmp_path):
