@@ -12,6 +12,16 @@ synth = "build/flow/motril_acs/results/sky130hd/motril_acs/base/1_2_yosys.v"
 odb = "build/flow/motril_acs/results/sky130hd/motril_acs/base/6_final.odb"
 gds = "build/flow/motril_acs/results/sky130hd/motril_acs/base/6_final.gds"
 
+# POWER FEED
+# The chip's supply meets the block at the ends of its met5 straps on the west and east edges, and
+# VDDA and VSSA only at their own pins on the south edge. Written by scripts/power_sources.py from
+# the routed top; the grid is fixed by the floorplan, so it changes only with the floorplan.
+[power]
+sources.VDD = [["met5", 5.40, 32.64], ["met5", 5.40, 59.84], ["met5", 5.40, 87.04], ["met5", 5.40, 114.24], ["met5", 5.40, 141.44], ["met5", 5.40, 168.64], ["met5", 5.40, 195.84], ["met5", 5.40, 223.04], ["met5", 5.40, 250.24], ["met5", 5.40, 277.44], ["met5", 5.40, 304.64], ["met5", 5.40, 331.84], ["met5", 5.40, 359.04], ["met5", 5.40, 386.24], ["met5", 5.40, 413.44], ["met5", 5.40, 440.64], ["met5", 5.40, 467.84], ["met5", 5.40, 495.04], ["met5", 5.40, 522.24], ["met5", 5.40, 549.44], ["met5", 5.40, 576.64], ["met5", 5.40, 603.84], ["met5", 5.40, 631.04], ["met5", 5.40, 658.24], ["met5", 5.40, 685.44], ["met5", 5.40, 712.64], ["met5", 5.40, 739.84], ["met5", 5.40, 767.04], ["met5", 5.40, 794.24], ["met5", 5.40, 821.44], ["met5", 5.40, 848.64], ["met5", 5.40, 875.84], ["met5", 5.40, 903.04], ["met5", 5.40, 930.24], ["met5", 5.40, 957.44], ["met5", 5.40, 984.64], ["met5", 5.40, 1011.84], ["met5", 5.40, 1039.04], ["met5", 5.40, 1066.24], ["met5", 5.40, 1093.44], ["met5", 5.40, 1120.64], ["met5", 5.40, 1147.84], ["met5", 5.40, 1175.04], ["met5", 5.40, 1202.24], ["met5", 5.40, 1229.44], ["met5", 5.40, 1256.64], ["met5", 5.40, 1283.84], ["met5", 5.40, 1311.04], ["met5", 5.40, 1338.24], ["met5", 5.40, 1365.44], ["met5", 5.40, 1392.64], ["met5", 5.40, 1419.84], ["met5", 5.40, 1447.04], ["met5", 5.40, 1474.24], ["met5", 5.40, 1501.44], ["met5", 5.40, 1528.64], ["met5", 5.40, 1555.84], ["met5", 5.40, 1583.04], ["met5", 5.40, 1610.24], ["met5", 5.40, 1637.44], ["met5", 5.40, 1664.64], ["met5", 5.40, 1691.84], ["met5", 5.40, 1719.04], ["met5", 5.40, 1746.24], ["met5", 5.40, 1773.44], ["met5", 5.40, 1800.64], ["met5", 5.40, 1827.84], ["met5", 2903.18, 32.64], ["met5", 2903.18, 59.84], ["met5", 2903.18, 87.04], ["met5", 2903.18, 114.24], ["met5", 2903.18, 141.44], ["met5", 2903.18, 168.64], ["met5", 2903.18, 195.84], ["met5", 2903.18, 223.04], ["met5", 2903.18, 250.24], ["met5", 2903.18, 277.44], ["met5", 2903.18, 304.64], ["met5", 2903.18, 331.84], ["met5", 2903.18, 359.04], ["met5", 2903.18, 386.24], ["met5", 2903.18, 413.44], ["met5", 2903.18, 440.64], ["met5", 2903.18, 467.84], ["met5", 2903.18, 495.04], ["met5", 2903.18, 522.24], ["met5", 2903.18, 549.44], ["met5", 2903.18, 576.64], ["met5", 2903.18, 603.84], ["met5", 2903.18, 631.04], ["met5", 2903.18, 658.24], ["met5", 2903.18, 685.44], ["met5", 2903.18, 712.64], ["met5", 2903.18, 739.84], ["met5", 2903.18, 767.04], ["met5", 2903.18, 794.24], ["met5", 2903.18, 821.44], ["met5", 2903.18, 848.64], ["met5", 2903.18, 875.84], ["met5", 2903.18, 903.04], ["met5", 2903.18, 930.24], ["met5", 2903.18, 957.44], ["met5", 2903.18, 984.64], ["met5", 2903.18, 1011.84], ["met5", 2903.18, 1039.04], ["met5", 2903.18, 1066.24], ["met5", 2903.18, 1093.44], ["met5", 2903.18, 1120.64], ["met5", 2903.18, 1147.84], ["met5", 2903.18, 1175.04], ["met5", 2903.18, 1202.24], ["met5", 2903.18, 1229.44], ["met5", 2903.18, 1256.64], ["met5", 2903.18, 1283.84], ["met5", 2903.18, 1311.04], ["met5", 2903.18, 1338.24], ["met5", 2903.18, 1365.44], ["met5", 2903.18, 1392.64], ["met5", 2903.18, 1419.84], ["met5", 2903.18, 1447.04], ["met5", 2903.18, 1474.24], ["met5", 2903.18, 1501.44], ["met5", 2903.18, 1528.64], ["met5", 2903.18, 1555.84], ["met5", 2903.18, 1583.04], ["met5", 2903.18, 1610.24], ["met5", 2903.18, 1637.44], ["met5", 2903.18, 1664.64], ["met5", 2903.18, 1691.84], ["met5", 2903.18, 1719.04], ["met5", 2903.18, 1746.24], ["met5", 2903.18, 1773.44], ["met5", 2903.18, 1800.64], ["met5", 2903.18, 1827.84]]
+sources.VSS = [["met5", 5.40, 19.04], ["met5", 5.40, 46.24], ["met5", 5.40, 73.44], ["met5", 5.40, 100.64], ["met5", 5.40, 127.84], ["met5", 5.40, 155.04], ["met5", 5.40, 182.24], ["met5", 5.40, 209.44], ["met5", 5.40, 236.64], ["met5", 5.40, 263.84], ["met5", 5.40, 291.04], ["met5", 5.40, 318.24], ["met5", 5.40, 345.44], ["met5", 5.40, 372.64], ["met5", 5.40, 399.84], ["met5", 5.40, 427.04], ["met5", 5.40, 454.24], ["met5", 5.40, 481.44], ["met5", 5.40, 508.64], ["met5", 5.40, 535.84], ["met5", 5.40, 563.04], ["met5", 5.40, 590.24], ["met5", 5.40, 617.44], ["met5", 5.40, 644.64], ["met5", 5.40, 671.84], ["met5", 5.40, 699.04], ["met5", 5.40, 726.24], ["met5", 5.40, 753.44], ["met5", 5.40, 780.64], ["met5", 5.40, 807.84], ["met5", 5.40, 835.04], ["met5", 5.40, 862.24], ["met5", 5.40, 889.44], ["met5", 5.40, 916.64], ["met5", 5.40, 943.84], ["met5", 5.40, 971.04], ["met5", 5.40, 998.24], ["met5", 5.40, 1025.44], ["met5", 5.40, 1052.64], ["met5", 5.40, 1079.84], ["met5", 5.40, 1107.04], ["met5", 5.40, 1134.24], ["met5", 5.40, 1161.44], ["met5", 5.40, 1188.64], ["met5", 5.40, 1215.84], ["met5", 5.40, 1243.04], ["met5", 5.40, 1270.24], ["met5", 5.40, 1297.44], ["met5", 5.40, 1324.64], ["met5", 5.40, 1351.84], ["met5", 5.40, 1379.04], ["met5", 5.40, 1406.24], ["met5", 5.40, 1433.44], ["met5", 5.40, 1460.64], ["met5", 5.40, 1487.84], ["met5", 5.40, 1515.04], ["met5", 5.40, 1542.24], ["met5", 5.40, 1569.44], ["met5", 5.40, 1596.64], ["met5", 5.40, 1623.84], ["met5", 5.40, 1651.04], ["met5", 5.40, 1678.24], ["met5", 5.40, 1705.44], ["met5", 5.40, 1732.64], ["met5", 5.40, 1759.84], ["met5", 5.40, 1787.04], ["met5", 5.40, 1814.24], ["met5", 2903.18, 19.04], ["met5", 2903.18, 46.24], ["met5", 2903.18, 73.44], ["met5", 2903.18, 100.64], ["met5", 2903.18, 127.84], ["met5", 2903.18, 155.04], ["met5", 2903.18, 182.24], ["met5", 2903.18, 209.44], ["met5", 2903.18, 236.64], ["met5", 2903.18, 263.84], ["met5", 2903.18, 291.04], ["met5", 2903.18, 318.24], ["met5", 2903.18, 345.44], ["met5", 2903.18, 372.64], ["met5", 2903.18, 399.84], ["met5", 2903.18, 427.04], ["met5", 2903.18, 454.24], ["met5", 2903.18, 481.44], ["met5", 2903.18, 508.64], ["met5", 2903.18, 535.84], ["met5", 2903.18, 563.04], ["met5", 2903.18, 590.24], ["met5", 2903.18, 617.44], ["met5", 2903.18, 644.64], ["met5", 2903.18, 671.84], ["met5", 2903.18, 699.04], ["met5", 2903.18, 726.24], ["met5", 2903.18, 753.44], ["met5", 2903.18, 780.64], ["met5", 2903.18, 807.84], ["met5", 2903.18, 835.04], ["met5", 2903.18, 862.24], ["met5", 2903.18, 889.44], ["met5", 2903.18, 916.64], ["met5", 2903.18, 943.84], ["met5", 2903.18, 971.04], ["met5", 2903.18, 998.24], ["met5", 2903.18, 1025.44], ["met5", 2903.18, 1052.64], ["met5", 2903.18, 1079.84], ["met5", 2903.18, 1107.04], ["met5", 2903.18, 1134.24], ["met5", 2903.18, 1161.44], ["met5", 2903.18, 1188.64], ["met5", 2903.18, 1215.84], ["met5", 2903.18, 1243.04], ["met5", 2903.18, 1270.24], ["met5", 2903.18, 1297.44], ["met5", 2903.18, 1324.64], ["met5", 2903.18, 1351.84], ["met5", 2903.18, 1379.04], ["met5", 2903.18, 1406.24], ["met5", 2903.18, 1433.44], ["met5", 2903.18, 1460.64], ["met5", 2903.18, 1487.84], ["met5", 2903.18, 1515.04], ["met5", 2903.18, 1542.24], ["met5", 2903.18, 1569.44], ["met5", 2903.18, 1596.64], ["met5", 2903.18, 1623.84], ["met5", 2903.18, 1651.04], ["met5", 2903.18, 1678.24], ["met5", 2903.18, 1705.44], ["met5", 2903.18, 1732.64], ["met5", 2903.18, 1759.84], ["met5", 2903.18, 1787.04], ["met5", 2903.18, 1814.24]]
+sources.VDDA = [["met4", 1544.68, 1.00]]
+sources.VSSA = [["met4", 1574.12, 1.00]]
+
 # MODES
 [[mode]]
 name = "func"
