@@ -1,4 +1,88 @@
-# Layout constraints: the functional ones with scan_en left free, so that repair buffers its 5,500
-# loads and the shift paths get hold repair. Sign-off's modes hold scan_en by case analysis.
-source [file join [file dirname [info script]] motril_acs.func.sdc]
-unset_case_analysis [get_ports scan_en]
+# Layout constraints: every mode at once, so that repair sees the functional and the test paths
+# together. Sign-off reads each mode on its own, with scan_en, test_mode and scan_clk held there.
+
+# CLOCKS
+create_clock -name clk_corr -period 12.5 [get_ports adc_clk]
+create_clock -name clk_reg -period 50.0 [get_ports reg_clk]
+create_clock -name clk_scan -period 50.0 [get_ports scan_clk]
+# The clock muxes pass either the functional clocks or scan_clk, never both.
+set_clock_groups -logically_exclusive -group clk_scan -group {clk_corr clk_reg}
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+# The SRAM comes with a typical view only, so its own arcs get 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+# The SRAM views limit their input slew to 0.04 ns, which no driver meets, so their pins are held
+# to this design limit instead.
+set_max_transition 1.5 [current_design]
+
+# BUDGETS
+source /opt/signoff/sdc.tcl
+set corr_outside [at_mean_arrival clk_corr]
+set reg_outside [at_mean_arrival clk_reg]
+set scan_outside [at_mean_arrival clk_scan]
+
+# CAPTURE BUS
+set_input_delay {*}$corr_outside -max 6.0 [get_ports {cap_in[*]}]
+set_input_delay {*}$corr_outside -min 0.0 [get_ports {cap_in[*]}]
+set_input_delay {*}$scan_outside -max 6.0 -add_delay [get_ports {cap_in[*]}]
+set_input_delay {*}$scan_outside -min 0.0 -add_delay [get_ports {cap_in[*]}]
+set_output_delay {*}$corr_outside -max 6.0 [get_ports {cap_out[*]}]
+set_output_delay {*}$corr_outside -min 0.0 [get_ports {cap_out[*]}]
+set_output_delay {*}$scan_outside -max 6.0 -add_delay [get_ports {cap_out[*]}]
+set_output_delay {*}$scan_outside -min 0.0 -add_delay [get_ports {cap_out[*]}]
+
+# READOUT LINK AND SWITCHING STATE
+set_input_delay {*}$corr_outside -max 5.0 [get_ports {ro_ready sw_state[*]}]
+set_input_delay {*}$corr_outside -min 0.0 [get_ports {ro_ready sw_state[*]}]
+set_input_delay {*}$scan_outside -max 5.0 -add_delay [get_ports {ro_ready sw_state[*]}]
+set_input_delay {*}$scan_outside -min 0.0 -add_delay [get_ports {ro_ready sw_state[*]}]
+set_output_delay {*}$corr_outside -max 5.6 [get_ports {ro_valid ro_data[*] ro_last}]
+set_output_delay {*}$corr_outside -min 0.0 [get_ports {ro_valid ro_data[*] ro_last}]
+set_output_delay {*}$scan_outside -max 5.6 -add_delay [get_ports {ro_valid ro_data[*] ro_last}]
+set_output_delay {*}$scan_outside -min 0.0 -add_delay [get_ports {ro_valid ro_data[*] ro_last}]
+
+# REGISTER PORT
+set_input_delay {*}$reg_outside -max 22.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$scan_outside -max 22.0 -add_delay [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$scan_outside -min 0.0 -add_delay [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$reg_outside -max 22.0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_outside -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$scan_outside -max 22.0 -add_delay [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$scan_outside -min 0.0 -add_delay [get_ports {reg_ack reg_rdata[*]}]
+
+# SCAN PORTS
+set_input_delay {*}$corr_outside -max 2.5 [get_ports {scan_in[*]}]
+set_input_delay {*}$corr_outside -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_outside -max 20.0 -add_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_outside -min 0.0 -add_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_outside -max 20.0 [get_ports scan_en]
+set_input_delay {*}$scan_outside -min 0.0 [get_ports scan_en]
+set_output_delay {*}$corr_outside -max 2.5 [get_ports {scan_out[*]}]
+set_output_delay {*}$corr_outside -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -max 20.0 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min 0.0 -add_delay [get_ports {scan_out[*]}]
+
+# RESETS
+# In the test modes the synchronizers are bypassed and the tester drives both resets, timed to
+# scan_clk. In functional operation their paths end at clk_corr and clk_reg registers, which the
+# clock groups leave out here, and sign-off bounds them by the functional constraints.
+set_input_delay {*}$scan_outside -max 20.0 [get_ports {corr_rst_n reg_rst_n}]
+set_input_delay {*}$scan_outside -min 0.0 [get_ports {corr_rst_n reg_rst_n}]
+
+# CLOCK DOMAIN CROSSING
+# The register port is the only crossing between the asynchronous clk_reg and clk_corr. Its address,
+# data and read data are held stable under the four-phase handshake, whose request and acknowledge
+# pass two-stage synchronizers, so one correlator period bounds the transfer and hold is not checked.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_corr]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_corr] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_corr]
+set_false_path -hold -from [get_clocks clk_corr] -to [get_clocks clk_reg]

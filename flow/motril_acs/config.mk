@@ -60,10 +60,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan/scan_replace.tcl
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
-# The 32 Van Vleck entry gates stand together beside their write decode, and their trees leave that
-# spot in every direction. On met3 and up, with met4 the only vertical layer, global routing
-# overflowed by over 1,000 in each 50 um square there (run 015), so clocks may use met2 too.
-export MIN_CLK_ROUTING_LAYER = met2
+# Clocks stay off met2, whose resistance is 5.7 times met3's: the trunk's 1.8 mm stages on met2
+# took up to 1.25 ns at ss (run 018). Run 015 overflowed around the Van Vleck entry gates with
+# clocks on met3 and up, but with the tree's double-spacing rule; with default rules, and the gates
+# fed by one tap buffer, global routing converged with no overflow (run 021), while met2 left 54.
+export MIN_CLK_ROUTING_LAYER = met3
 
 # PLACEMENT
 # The correction band is filled uniformly at about 0.47 by its guide region at this target. At 0.55

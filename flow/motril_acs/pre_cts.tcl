@@ -15,6 +15,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 961 "Took [llength $::sram_clock_pins] SRAM clock pins off the clock tree."
 
+# PARTITION CLOCK PINS
+# The tree builder clustered the partitions' clock pins with the clock gates as macro sinks, up to
+# 1.3 mm apart, and clocked them at the depth of the top's registers, so the partitions' own 1.9 ns
+# came on top (6.57 ns of insertion at ss, run 018). They come off the tree here and get tap
+# buffers after it, high enough in the tree that their registers meet the top's.
+set ::partition_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "lag_partition"} continue
+    set iterm [$inst findITerm clk]
+    lappend ::partition_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
+    $iterm disconnect
+}
+
 # TREE ROOTS
 # The correlator clock reaches the core through the digitizer, and the tree builder stops at a macro
 # pin, so it would find one sink on adc_clk and build nothing. The trees are therefore rooted at the
@@ -50,3 +63,15 @@ set scan_clk_x [ord::dbu_to_microns [expr {([$scan_clk_pin xMin] + [$scan_clk_pi
 set scan_clk_y [ord::dbu_to_microns [expr {[$scan_clk_pin yMin] - [ord::microns_to_dbu 20]}]]
 insert_buffer -net scan_clk -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $scan_clk_x $scan_clk_y] \
     -buffer_name scan_clk_input -net_name scan_clk_buffered
+
+# REGISTER CLOCK INPUT
+# reg_clk is a clock port, which buffer_ports skips, and its port drove 450 fF of wire to the mux
+# (run 018). It gets the same buffer beside its pin.
+set reg_clk_pin [[[ord::get_db_block] findBTerm reg_clk] getBBox]
+set reg_clk_x [ord::dbu_to_microns [expr {([$reg_clk_pin xMin] + [$reg_clk_pin xMax]) / 2}]]
+set reg_clk_y [ord::dbu_to_microns [expr {([$reg_clk_pin yMin] + [$reg_clk_pin yMax]) / 2}]]
+set core [[ord::get_db_block] getCoreArea]
+set reg_clk_x [expr {min(max($reg_clk_x, [ord::dbu_to_microns [$core xMin]] + 20), [ord::dbu_to_microns [$core xMax]] - 20)}]
+set reg_clk_y [expr {min(max($reg_clk_y, [ord::dbu_to_microns [$core yMin]] + 20), [ord::dbu_to_microns [$core yMax]] - 20)}]
+insert_buffer -net reg_clk -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $reg_clk_x $reg_clk_y] \
+    -buffer_name reg_clk_input -net_name reg_clk_buffered
