@@ -6,7 +6,7 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include flow/handoff.mk
 
-.PHONY: views cases test bench-top bench-partition bench mutants early-partition early-top ci signoff
+.PHONY: views cases test bench-top bench-partition bench mutants early-partition early-top ci signoff release
 
 # GENERATED FILES
 views:
@@ -101,6 +101,19 @@ signoff:
 	$(MAKE) top-synth top-place top-final || status=1; \
 	signoff run signoff/motril_acs.toml || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# RELEASE
+# As make signoff, with the release bars at both levels and the hand-off views. Run it from a clean
+# checkout with an empty build folder.
+release:
+	status=0; \
+	$(MAKE) partition-views || status=1; \
+	signoff run signoff/lag_partition.toml --release || status=1; \
+	$(MAKE) top-synth top-place top-final || status=1; \
+	signoff run signoff/motril_acs.toml --release || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # LAYOUT PICTURES
