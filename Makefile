@@ -6,7 +6,7 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include flow/handoff.mk
 
-.PHONY: views cases test bench-top bench-partition bench mutants early-partition early-top ci signoff release
+.PHONY: views views-built cases test bench-top bench-partition bench mutants early-partition early-top ci signoff release
 
 # GENERATED FILES
 views:
@@ -14,6 +14,10 @@ views:
 
 cases:
 	$(PYTHON) model/make_cases.py
+
+# The digitizer's views built afresh, which sign-off compares with the committed ones.
+views-built:
+	$(PYTHON) macros/acs_digitizer/generate_views.py --out build/views/acs_digitizer
 
 # TESTS
 test:
@@ -98,7 +102,7 @@ signoff:
 	status=0; \
 	$(MAKE) partition-views || status=1; \
 	signoff run signoff/lag_partition.toml || status=1; \
-	$(MAKE) top-synth top-place top-final || status=1; \
+	$(MAKE) top-synth top-place top-final views-built || status=1; \
 	signoff run signoff/motril_acs.toml || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
@@ -110,7 +114,7 @@ release:
 	status=0; \
 	$(MAKE) partition-views || status=1; \
 	signoff run signoff/lag_partition.toml --release || status=1; \
-	$(MAKE) top-synth top-place top-final || status=1; \
+	$(MAKE) top-synth top-place top-final views-built || status=1; \
 	signoff run signoff/motril_acs.toml --release || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) handoff || status=1; \

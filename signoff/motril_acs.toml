@@ -51,6 +51,11 @@ lef = "$partition_views/lag_partition.lef"
 gds = "build/flow/lag_partition/views/6_final.gds"
 lib = { slow = "$partition_views/lag_partition_slow.lib", typical = "$partition_views/lag_partition_typical.lib", fast = "$partition_views/lag_partition_fast.lib" }
 
+# The digitizer's views are written from its figures by macros/acs_digitizer/generate_views.py.
+[[rebuilt]]
+committed = "macros/acs_digitizer/acs_digitizer*"
+built = "build/views/acs_digitizer/acs_digitizer*"
+
 [[timing.macro_pin]]
 name = ["u_sram_*/u_macro/*"]
 reason = "the SRAM views limit every input's slew to 0.04 ns, which no driver meets, so the SDC holds these pins to the design's 1.5 ns"
