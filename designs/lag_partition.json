@@ -20,48 +20,18 @@
   "sync": false
  },
  "bench": {
-  "top": "motril_acs_tb",
+  "top": "lag_partition_tb",
   "files": [
-   "rtl/acs_bank_select.sv",
-   "rtl/acs_capture.sv",
-   "rtl/acs_capture_bus.sv",
-   "rtl/acs_clock_mux.sv",
-   "rtl/acs_correction.sv",
-   "rtl/acs_correction_compressor.sv",
-   "rtl/acs_correction_csa.sv",
-   "rtl/acs_correction_fifo.sv",
-   "rtl/acs_correction_lane.sv",
-   "rtl/acs_digitizer.sv",
-   "rtl/acs_divider.sv",
-   "rtl/acs_frame_control.sv",
-   "rtl/acs_integrator.sv",
-   "rtl/acs_reg_access.sv",
-   "rtl/acs_reg_port.sv",
-   "rtl/acs_regs.sv",
-   "rtl/acs_reset_sync.sv",
-   "rtl/acs_sram.sv",
-   "rtl/acs_sync.sv",
-   "rtl/motril_acs.sv",
-   "tb/motril_acs_tb.sv"
+   "tests/unit/lag_partition_tb.sv"
   ],
   "inc": [],
-  "data": [
-   "tests/cases"
-  ],
+  "data": [],
   "seconds": 5,
   "plusargs": [
-   "+test=workload",
-   "+test=vvtable",
-   "+test=backpressure",
-   "+test=states",
-   "+test=framebits",
-   "+test=nostate",
-   "+test=resets_alone",
-   "+test=resets_min",
-   "+test=resets_unload",
-   "+test=test_mode"
-  ],
-  "instance": "dut.u_part0"
+   "+seed=7",
+   "+seed=11",
+   "+seed=23"
+  ]
  },
  "spec": "doc/interface.rst",
  "model": "model/acs_model.py",

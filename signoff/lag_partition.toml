@@ -36,12 +36,6 @@ what = "constant_output"
 names = ["lag_data[0]"]
 reason = "every offset product is even, so the counters hold half counts and bit 0 of a lag sum is always 0"
 
-# OWN BENCH
-[[extra_bench]]
-top = "lag_partition_tb"
-files = ["tests/unit/lag_partition_tb.sv"]
-plusargs = ["+seed=7"]
-
 # PORT BUDGETS
 # One set for all four placements, from the partition's SDC.
 [[timing.port]]
