@@ -124,8 +124,9 @@ release:
 # make picture ODB=... PNG=runs/NNN-name.png [LAYERS=1]: correction unit and register file, frame
 # control, integrators and bank selects, capture bus, each in its own colour.
 PICTURE_GROUPS ?= u_correction/* u_regs/* u_frame_control/* u_integ* u_bank_select* u_capture*
+PICTURE_NETS ?= *clk_corr_trunk* *clk_corr_tap*
 picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(ODB) PICTURE_OUT=$(abspath $(PNG)) PICTURE_RES=$(or $(RES),4) \
-	    PICTURE_GROUPS="$(PICTURE_GROUPS)" PICTURE_LAYERS=$(or $(LAYERS),0) \
+	    PICTURE_GROUPS="$(PICTURE_GROUPS)" PICTURE_NETS="$(PICTURE_NETS)" PICTURE_LAYERS=$(or $(LAYERS),0) \
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(PNG).log 2>&1 || { tail $(PNG).log; exit 1; }
 	rm -f $(PNG).log

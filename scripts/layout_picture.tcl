@@ -1,5 +1,6 @@
 # Layout picture of a database for runs/: PICTURE_ODB, PICTURE_OUT, PICTURE_RES (um per pixel),
-# PICTURE_GROUPS (instance name patterns, one highlight colour each) and PICTURE_LAYERS (1 shows wires).
+# PICTURE_GROUPS (instance name patterns, one highlight colour each), PICTURE_NETS (net name patterns,
+# drawn in the colours after the groups') and PICTURE_LAYERS (1 shows wires).
 read_db $::env(PICTURE_ODB)
 gui::show {
     gui::set_display_controls "*" visible false
@@ -12,6 +13,12 @@ gui::show {
     foreach pattern $::env(PICTURE_GROUPS) {
         select -type Inst -name $pattern -highlight $group
         incr group
+    }
+    if {[info exists ::env(PICTURE_NETS)]} {
+        foreach pattern $::env(PICTURE_NETS) {
+            select -type Net -name $pattern -highlight $group
+            incr group
+        }
     }
     gui::fit
     save_image -resolution $::env(PICTURE_RES) $::env(PICTURE_OUT)

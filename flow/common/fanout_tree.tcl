@@ -64,7 +64,7 @@ proc fanout_tree {net_name leaf_cell leaf_fanout cell fanout prefix} {
             set pins [lmap iterm $group { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
             insert_buffer -net $net_name -load_pins $pins -buffer_cell $buffer \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name ${prefix}_${level} -net_name ${prefix}_${level}
+                -buffer_name ${prefix}_${level} -net_name ${prefix}_${level}_net
             incr inserted
         }
         utl::info FLW 981 "$net_name level $level: [llength $groups] buffers of $buffer"

@@ -110,7 +110,7 @@ proc balance_insert {pin cell location name} {
     set iterm [$block findITerm $pin]
     insert_buffer -net [[$iterm getNet] getName] -load_pins [list $pin] -buffer_cell $cell \
         -location [list [ord::dbu_to_microns [expr {round([lindex $location 0])}]] [ord::dbu_to_microns [expr {round([lindex $location 1])}]]] \
-        -buffer_name $name -net_name $name
+        -buffer_name $name -net_name ${name}_net
     return [[balance_driver [$iterm getNet]] getInst]
 }
 
@@ -156,7 +156,7 @@ proc balance_clock {root_net clock partition_latency} {
         }
         insert_buffer -net [[[lindex $pins 0] getNet] getName] -load_pins $names -load_pins_on_diff_nets \
             -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
-            -buffer_name ${clock}_tap_$index -net_name ${clock}_tap_$index
+            -buffer_name ${clock}_tap_$index -net_name ${clock}_tap_${index}_net
         set tap [[balance_driver [[lindex $pins 0] getNet]] getInst]
         set input [$tap findITerm A]
         $input disconnect
@@ -268,6 +268,6 @@ proc balance_scan_delay {mux_pin stages} {
     for {set stage 0} {$stage < $stages} {incr stage} {
         set net [[$inst findITerm [file tail $mux_pin]] getNet]
         insert_buffer -net [$net getName] -load_pins [list $mux_pin] -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name scan_delay -net_name scan_delay
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name scan_delay -net_name scan_delay_net
     }
 }
