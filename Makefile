@@ -90,7 +90,7 @@ four-state:
 
 utilization:
 	openroad -python -exit scripts/utilization.py --odb $(PARTITION_RESULTS)/6_final.odb
-	openroad -python -exit scripts/utilization.py --odb $(TOP_RESULTS)/6_final.odb
+	openroad -python -exit scripts/utilization.py --odb $(TOP_ECO_RESULTS)/6_final.odb
 
 own-checks: test-routed flat-timing clock-insertion capture-bus scan-shift four-state utilization
 
@@ -102,7 +102,7 @@ signoff:
 	status=0; \
 	$(MAKE) partition-views || status=1; \
 	signoff run signoff/lag_partition.toml || status=1; \
-	$(MAKE) top-synth top-place top-final views-built || status=1; \
+	$(MAKE) top-synth top-place top-final top-eco views-built || status=1; \
 	signoff run signoff/motril_acs.toml || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
@@ -114,7 +114,7 @@ release:
 	status=0; \
 	$(MAKE) partition-views || status=1; \
 	signoff run signoff/lag_partition.toml --release || status=1; \
-	$(MAKE) top-synth top-place top-final views-built || status=1; \
+	$(MAKE) top-synth top-place top-final top-eco views-built || status=1; \
 	signoff run signoff/motril_acs.toml --release || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) handoff || status=1; \

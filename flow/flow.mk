@@ -112,7 +112,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_W
 # The top takes the routed partition's views, or those of the placed partition while it has none.
 TOP_PARTITION_VIEWS = $(if $(wildcard $(PARTITION_VIEWS)/lag_partition.lef),$(PARTITION_VIEWS),$(PARTITION_PLACED_VIEWS))
 
-.PHONY: macro-views top-synth top-floorplan-plan top-place top-check top-cts top-grt top-route top-final \
+.PHONY: macro-views top-synth top-floorplan-plan top-place top-check top-cts top-grt top-route top-final top-eco \
         top-timing top-clean
 
 # Run-time copies of the SRAM views. The LEF gets antenna gate area on every input, which the kit's
@@ -161,6 +161,21 @@ top-route:
 top-final:
 	mkdir -p $(TOP_WORK)
 	$(call logged,$(TOP_ORFS) finish,$(TOP_WORK)/final.log)
+
+# ECO on the routed top, in a flow variant of its own: repair from extracted parasitics, incremental
+# routing of the touched nets, then the flow's own final report and GDS.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/sky130hd/motril_acs/eco
+
+top-eco:
+	test -f $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_start.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
+	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/motril_acs/eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=eco_extract,$(TOP_WORK)/eco_extract.log)
+	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/motril_acs/eco.tcl RUN_LOG_NAME_STEM=eco,$(TOP_WORK)/eco.log)
+	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,$(TOP_WORK)/eco_final.log)
 
 # Worst paths of a stage at both corners, as partition-timing.
 top-timing:

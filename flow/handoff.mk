@@ -1,6 +1,7 @@
 # SOURCES
-# Each level's ORFS work folder gives its GDS and the database for its LEF. Its sign-off folder gives
-# the netlist with scan and the extracted parasitics of each corner, from which the Liberty is written.
+# Each level's ORFS work folder gives its GDS and the database for its LEF, the top's from its ECO.
+# Its sign-off folder gives the netlist with scan and the extracted parasitics of each corner, from
+# which the Liberty is written.
 PARTITION_FLOW ?= build/flow/lag_partition
 PARTITION_SIGNOFF ?= build/signoff/lag_partition
 TOP_FLOW ?= build/flow/motril_acs
@@ -34,14 +35,14 @@ handoff_liberty = for corner in $(HANDOFF_CORNERS); do \
 	    echo "$(1) Liberty $$corner: $$(($$(date +%s) - start)) s"; \
 	done
 
-# $(1) level, $(2) ORFS work folder
+# $(1) level, $(2) ORFS work folder, $(3) flow variant
 handoff_lef = start=$$(date +%s); \
-	$(call logged,HANDOFF_ODB=$(2)/results/sky130hd/$(1)/base/6_final.odb HANDOFF_LEF=$(HANDOFF_WORK)/$(1)/$(1).lef \
+	$(call logged,HANDOFF_ODB=$(2)/results/sky130hd/$(1)/$(3)/6_final.odb HANDOFF_LEF=$(HANDOFF_WORK)/$(1)/$(1).lef \
 	    $(HANDOFF_OPENROAD) scripts/handoff_lef.tcl,$(HANDOFF_WORK)/$(1)/lef.log); \
 	echo "$(1) LEF: $$(($$(date +%s) - start)) s"
 
-# $(1) level, $(2) ORFS work folder, $(3) sign-off folder
-handoff_layout = cp $(2)/results/sky130hd/$(1)/base/6_final.gds $(HANDOFF_OUT)/$(1)/$(1).gds && \
+# $(1) level, $(2) ORFS work folder, $(3) sign-off folder, $(4) flow variant
+handoff_layout = cp $(2)/results/sky130hd/$(1)/$(4)/6_final.gds $(HANDOFF_OUT)/$(1)/$(1).gds && \
 	cp $(3)/layout/final.v $(HANDOFF_OUT)/$(1)/$(1).v && \
 	for corner in $(HANDOFF_CORNERS); do \
 	    cp $(3)/parasitics/$$corner.spef $(HANDOFF_OUT)/$(1)/$(1)_$$corner.spef || exit 1; \
@@ -56,10 +57,10 @@ handoff-partition:
 	rm -rf $(HANDOFF_OUT)/lag_partition $(HANDOFF_WORK)/lag_partition
 	mkdir -p $(HANDOFF_OUT)/lag_partition $(HANDOFF_WORK)/lag_partition
 	$(call handoff_liberty,lag_partition,flow,constraints/lag_partition.sdc,$(PARTITION_SIGNOFF))
-	$(call handoff_lef,lag_partition,$(PARTITION_FLOW))
+	$(call handoff_lef,lag_partition,$(PARTITION_FLOW),base)
 	$(PARTITION_LEF_WITH_ANTENNA) $(HANDOFF_WORK)/lag_partition/lag_partition.lef \
 	    > $(HANDOFF_OUT)/lag_partition/lag_partition.lef
-	$(call handoff_layout,lag_partition,$(PARTITION_FLOW),$(PARTITION_SIGNOFF))
+	$(call handoff_layout,lag_partition,$(PARTITION_FLOW),$(PARTITION_SIGNOFF),base)
 	cp constraints/lag_partition.sdc $(HANDOFF_OUT)/lag_partition/
 
 # TOP
@@ -72,9 +73,9 @@ handoff-top: handoff-partition
 	rm -rf $(HANDOFF_OUT)/motril_acs $(HANDOFF_WORK)/motril_acs
 	mkdir -p $(HANDOFF_OUT)/motril_acs $(HANDOFF_WORK)/motril_acs
 	$(call handoff_liberty,motril_acs,func,constraints/motril_acs.func.sdc,$(TOP_SIGNOFF),$(TOP_MACRO_LIBERTY))
-	$(call handoff_lef,motril_acs,$(TOP_FLOW))
+	$(call handoff_lef,motril_acs,$(TOP_FLOW),eco)
 	cp $(HANDOFF_WORK)/motril_acs/motril_acs.lef $(HANDOFF_OUT)/motril_acs/
-	$(call handoff_layout,motril_acs,$(TOP_FLOW),$(TOP_SIGNOFF))
+	$(call handoff_layout,motril_acs,$(TOP_FLOW),$(TOP_SIGNOFF),eco)
 	cp constraints/motril_acs.func.sdc constraints/motril_acs.shift.sdc constraints/motril_acs.capture.sdc \
 	    $(HANDOFF_OUT)/motril_acs/
 

@@ -7,10 +7,16 @@ patience = 4
 [vars]
 partition_views = "build/flow/lag_partition/views"
 
+# The signed-off layout is the routed top after its ECO (make top-eco), which may only resize cells
+# and add buffers to the flow's layout, and keeps its ports, pins and outline.
 [files]
 synth = "build/flow/motril_acs/results/sky130hd/motril_acs/base/1_2_yosys.v"
-odb = "build/flow/motril_acs/results/sky130hd/motril_acs/base/6_final.odb"
-gds = "build/flow/motril_acs/results/sky130hd/motril_acs/base/6_final.gds"
+odb = "build/flow/motril_acs/results/sky130hd/motril_acs/eco/6_final.odb"
+gds = "build/flow/motril_acs/results/sky130hd/motril_acs/eco/6_final.gds"
+
+[frozen]
+start = "build/flow/motril_acs/results/sky130hd/motril_acs/base/6_final.odb"
+keep = ["ports", "logic", "pins", "pin_order", "outline"]
 
 # POWER FEED
 # The chip's supply meets the block at the ends of its met5 straps on the west and east edges, and

@@ -1,0 +1,123 @@
+# ECO ON THE ROUTED TOP
+# Repairs what routing left: slew and capacitance on nets that detailed routing lengthened or gave
+# an antenna diode, and hold at both corners in every mode, from parasitics extracted in a session
+# of their own (eco_extract.tcl), which also renames nets. Extraction in this session left
+# non-orthogonal wires that stopped the router (DRT-1010, run 022). Cells that the repair does not
+# touch stay locked, and only the nets whose pins changed are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_named.odb eco_start.sdc
+set block [ord::get_db_block]
+set_thread_count $::env(NUM_CORES)
+read_spef $::env(RESULTS_DIR)/eco_start.spef
+set ::clock_tree_built 1
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# STARTING POINT
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+
+# CLOCK PIN SLEW
+# The tree builder hung some registers straight on its trunk nets, which reach a millimetre and
+# drive up to 16 buffers, so their clock pins saw up to 522 ps of slew at tt (run 021). Such pins
+# get a clock buffer of their own near them, a group of at most 12 to each.
+source $::env(FLOW_SCRIPTS_DIR)/common/fanout_tree.tcl
+source $::env(FLOW_SCRIPTS_DIR)/motril_acs/clock_balance.tcl
+set slow_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set vertex [lindex [$pin vertices] 0]
+    if {max([$vertex slew rise max], [$vertex slew fall max]) < 0.25e-9} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend slow_pins [[$iterm getNet] getName] $iterm
+}
+set pin_buffers 0
+dict for {net iterms} $slow_pins {
+    foreach group [fanout_split $iterms 12] {
+        lassign [fanout_center $group] x y
+        insert_buffer -net $net -load_pins [lmap iterm $group { balance_pin_name $iterm }] \
+            -buffer_cell sky130_fd_sc_hd__clkbuf_8 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clock_pin_buffer -net_name clock_pin_net
+        incr pin_buffers
+    }
+}
+utl::info FLW 1003 "$pin_buffers clock buffers for [llength [concat {*}[dict values $slow_pins]]] clock pins with slow slew."
+
+# SCAN CLOCK MEETING POINT
+# The trees are measured from scan_clk again on the extracted wires, and the earlier one gets delay
+# on its mux's scan input, as in the tree step.
+set corr_flops [lmap iterm [lindex [balance_walk [[[$block findInst u_corr_clock_mux/u_cell] findITerm X] getNet]] 1] { balance_pin_name $iterm }]
+set reg_flops [lmap iterm [lindex [balance_walk [[[$block findInst u_reg_clock_mux/u_cell] findITerm X] getNet]] 1] { balance_pin_name $iterm }]
+sta::worst_slack_cmd max
+set apart [expr {[balance_mean $corr_flops clk_scan] - [balance_mean $reg_flops clk_scan]}]
+utl::info FLW 1004 [format "Test modes: clk_reg tree %+.3f ns from the clk_corr tree" [expr {-$apart}]]
+for {set stage 0} {$stage < 4 && abs($apart) > 0.3} {incr stage} {
+    set mux [expr {$apart > 0 ? "u_reg_clock_mux/u_cell" : "u_corr_clock_mux/u_cell"}]
+    set cell [expr {abs($apart) > 0.6 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_2"}]
+    lassign [balance_location [[$block findInst $mux] findITerm A1]] x y
+    insert_buffer -net [[[$block findInst $mux] findITerm A1] getNet] -load_pins [list $mux/A1] -buffer_cell $cell \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name scan_delay -net_name scan_delay_net
+    sta::worst_slack_cmd max
+    set apart [expr {[balance_mean $corr_flops clk_scan] - [balance_mean $reg_flops clk_scan]}]
+    utl::info FLW 1004 [format "Test modes: clk_reg tree %+.3f ns from the clk_corr tree" [expr {-$apart}]]
+}
+
+# REPAIR
+# The margins cover the difference between this extraction and sign-off's.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+
+# LEGALIZATION
+# Only new and resized cells may move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ni {PLACED}} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# REROUTED NETS
+# Every net with a pin on a new, resized or moved cell loses its wires and is routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+utl::info FLW 1002 "[dict size $touched] nets to route again."
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# ANTENNAS
+for {set round 0} {$round < 3} {incr round} {
+    if {[check_antennas] == 0} break
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
+
+# FILL AND SUPPLY
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
