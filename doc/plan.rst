@@ -123,13 +123,14 @@ their only data crossing.
 
 The capture mode was added after the second review (case C3 in the review table). A capture
 pulse drives both trees, and the register port's holding registers feed ``clk_corr`` registers
-with no synchronizer, so hold between the two trees is checked there and nowhere else. The flow
-repairs timing in functional mode only, so capture-mode hold is not repaired yet (run 019).
+with no synchronizer, so hold between the two trees is checked there and nowhere else. From the
+clock tree on, the flow repairs every mode at once from one constraint set, with ``clk_scan``
+beside the functional clocks and ``scan_en`` and ``test_mode`` free. The functional bounds on the
+reset ports are left out of it, since the test modes time the same ports to ``scan_clk``.
 
-In the test modes both trees start at ``scan_clk``, and the ``clk_reg`` tree is far shallower
-than the ``clk_corr`` tree. Three delay buffers after the ``clk_reg`` clock mux (2.5 ns at ss)
-bring it closer. In functional mode ``clk_reg`` is timed only against itself, from its mean
-arrival, so the delay costs nothing there.
+In the test modes both trees start at ``scan_clk`` and must meet within the port skew limit. The
+tree step measures both trees from ``scan_clk`` and puts delay stages on the earlier mux's
+``scan_clk`` input only, so the functional clocks keep their latency.
 
 Setup is checked at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty. Hold is checked at
 ss_100C_1v60 and ff_n40C_1v95 with 0.05 ns uncertainty. Power is taken at tt_025C_1v80.
@@ -383,27 +384,62 @@ the macro's pins across the integrator row.
 Clock tree
 ----------
 
-The correlator tree starts at the digitizer's ``clk_out``, passes the clock mux next to it, and
-runs a trunk through the south channel to the partitions' south clock pins and up the
-columns between them to the integrators and SRAMs. Insertion delay from ``clk_out`` to every flop,
-the partitions' own trees included, is limited to 6.0 ns. We plan about 1.5 ns inside a partition
-and 2.5 ns from ``clk_out`` to a partition's clock pin at ss, and balance the top's own registers to
-the partitions' internal insertion. The four partition clock pins are held within 0.1 ns of each
-other at ff (case R10). The ``clk_reg`` tree is small and local to the north band.
+The correlator tree starts at the digitizer's ``clk_out`` and passes the clock mux. The tree
+builder makes the register tree below the mux and one tree behind each clock gate. It balances
+each of them alone, so a gate sits at the depth of the registers and its own registers come one
+gate and one tree later, about 2 ns at ss (run 018). After the tree is built, each group of clock
+gates (the 32 Van Vleck entries together, the frame counters, the table and the unit gate of the
+correction unit, the register access gate) and each partition's clock pin get a tap buffer at
+their centre, fed by a trunk of their own from the mux: clock buffers at most 600 um apart on the
+straight path. The register tree's nets stay as built. Every group, the register tree included,
+then gets delay stages at the mux until its registers meet the latest group's mean. For a
+partition, the registers' mean is its clock pin plus the latency of its own tree from its view.
+The ``clk_reg`` tree is balanced the same way, with its eight free-running registers as a group
+of their own.
 
-The top's clock nets route on met2 to met5 with the default width and spacing. The 32 clock gates
-of the Van Vleck entries stand together beside their write decode, and with clocks held to met3 and
-up and the tree's double-spacing rule on its root nets, global routing stalled at about 16,000
-overflow around them (run 015). Without the rule and with met2 open, it converged (run 016).
+Insertion delay from ``clk_out`` to every flop, the partitions' own trees included, is limited to
+6.0 ns at ss. We plan the split below. The four partition clock pins are held within 0.1 ns of
+each other at ff (case R10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage at ss, from ``clk_out``
+     - Plan
+     - Run 022 (flat)
+   * - to the mux output
+     - 1.0 ns
+     - 1.43 ns
+   * - to the partitions' registers (1.9 ns of it inside a partition)
+     - 4.9 ns
+     - 6.17 to 6.57 ns
+   * - to every register, the top's included
+     - 4.9 ns, at most 6.0 ns
+     - 5.80 to 7.30 ns
+
+Run 022 misses the limit. The mux drives the 15 trunk heads and delay stages (520 fF, 1.43 ns),
+the register tree's delay stage is a clkbuf_2 on a long wire (1.41 ns), and every group was
+delayed to the latest one. A root buffer after the mux and delay stages of clock buffers next to
+the trunk heads are the planned fix.
+
+Clock nets route on met3 to met5 with the default width and spacing. On met2, whose resistance is
+5.7 times met3's, one of run 018's trunk stages drove 1.8 mm in 1.25 ns at ss. With clocks on met3
+and up and the tree's double-spacing rule, global routing stalled at about 16,000 overflow around
+the Van Vleck gates (run 015). With default rules and the 32 gates on one tap buffer it converged
+with no overflow (run 021), where met2 for clocks left 54. The default rules serve by the clock
+figures of sign-off: clock-pin slew at tt, port skew at ss and ff, and insertion at ss and ff
+(see the results in the README). No crosstalk analysis is run, since no tool here has one.
 
 Power
 -----
 
 The partitions have a met1 rail and met4 strap grid with their supply pins on met4. The top has
-met4 and met5 straps. Its met5 straps run on over the partitions and SRAMs and join their met4
-supply pins by vias (run 016 left them unconnected with straps of their own per macro). The digitizer's ``VDDA`` and
-``VSSA`` are fed from dedicated points on the south edge right below its supply pins, and no core
-strap enters the keep-out.
+met4 and met5 straps. Its met5 straps run east-west on over the partitions and SRAMs and join their
+met4 supply pins by vias (run 016 left them unconnected with straps of their own per macro). The
+chip's supply meets the block at the ends of the met5 straps on its west and east edges, and
+sign-off feeds ``VDD`` and ``VSS`` at those points only. The digitizer's ``VDDA`` and ``VSSA`` are
+fed at their own pins on the south edge right below its supply pins, and no core strap enters the
+keep-out.
 
 Static IR drop is shared between the levels, since their drops add. We allow 1% inside a partition
 and 2% at the top, which keeps the core rails within 3%. ``VDDA`` is held to 2% at the top. The
@@ -430,6 +466,14 @@ behind a wrapper, with the test enable on ``scan_en``.
      - the top's ``clk_reg`` registers
 
 Falling-edge flops come first in their chain. No chain ends on the first stage of a synchronizer.
+
+The tester drives ``scan_en`` and ``scan_in`` 20 ns after the rising edge of ``scan_clk``, as the
+shift SDC budgets every scan input, and the ``scan_en`` distribution must settle before the next
+falling edge at 25 ns, where the digitizer capture's falling-edge flops take it. ``scan_en`` gets
+an input buffer beside its pin and a balanced tree: buffers that drive at most 24 loads each, the
+four partitions' pins among them, and above them buffers that drive at most 8. Every load is the
+same number of stages from the pin. Run 018 had a chain of repair buffers from the north edge
+instead, 7.1 ns to the capture flops at ss.
 
 Verification
 ------------

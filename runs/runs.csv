@@ -18,3 +18,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 017,lag_partition,6_final,0.109,0.0,0.087,0,0,146440,83053a4,partition rebuilt from a clean build folder; sign-off figures equal run 001
 018,motril_acs,6_final,-7.11,-63.93,-1.30,0,0,444712,5b3db23,whole sign-off: FAIL (electrical, levels) and open (slack, clocks); functional setup +0.313 and hold +0.072; WNS and TNS are shift mode at ss
 019,motril_acs,6_final probe,-6.85,-61.67,-0.47,0,0,-,1e62543,capture-mode hold repair after the tree in a session of its own; capture hold met at ss; final report stopped on two unconnected hold buffers (PSM-0069); step taken back out
+020,motril_acs,4_cts probe,-,-,-,-,-,-,81f4e06,clock taps on the built tree swung the groups between -1.6 and +2.6 ns; trunks of their own converged within 0.2 ns
+021,motril_acs,6_final,-0.31,-,-0.72,0,0,428440,81f4e06,clock trunks and repair in every mode; clocks on met3 (met2 left 54 overflow); sign-off could not read the netlist (nets named like cells)
+022,motril_acs,6_final eco,-0.38,-,-0.44,0,0,431695,bdfc75c,first ECO: functional mode closed; test-mode hold and recovery open; insertion 7.30 ns flat at ss; 5 antenna nets

@@ -1,0 +1,466 @@
+Motril-ACS integration notes
+============================
+
+Motril-ACS is handed to chip integration as one hard block, ``motril_acs``, with a die of
+2,908.58 x 1,833.28 um in sky130 (sky130_fd_sc_hd). It contains four hardened lag partitions
+(``u_part0`` to ``u_part3``), eight SRAMs (``sky130_sram_1kbyte_1rw1r_32x256_8``), the correction
+unit and register port, and the digitizer ``acs_digitizer`` as a black box. The block routes on
+met1 to met5. The digitizer has no layout in the block's GDS. Its cell is left empty at
+(1,244.30, 5.44) um in R0, and the analog layout is merged there at chip level.
+
+The block is not signed off yet. The misses that remain are listed under Open limits below, with
+their figures from run 018.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below into ``build/handoff`` from the routed databases and the
+sign-off folders of both levels, and fails when a view is missing or empty. Liberty and SPEF come
+for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Views
+   * - ``motril_acs``
+     - ``motril_acs.gds``, ``motril_acs.lef``, ``motril_acs.v`` (netlist with scan),
+       ``motril_acs_<corner>.lib``, ``motril_acs_<corner>.spef``, ``motril_acs.func.sdc``,
+       ``motril_acs.shift.sdc``, ``motril_acs.capture.sdc``
+   * - ``lag_partition``
+     - ``lag_partition.gds``, ``lag_partition.lef``, ``lag_partition.v``,
+       ``lag_partition_<corner>.lib``, ``lag_partition_<corner>.spef``, ``lag_partition.sdc``
+   * - ``acs_digitizer``
+     - ``acs_digitizer.lef``, ``acs_digitizer_<corner>.lib``, ``acs_digitizer_model.sv``
+       (behavioural model), ``acs_digitizer_current.json`` (supply current and feed points)
+
+The top's Liberty is a model of the functional mode, timed with the partition's hand-off model of
+the same corner. The test modes go out as their SDCs. The top's GDS already holds the layout of
+the partitions and SRAMs, and the partition's views serve flat timing and checks of the block. The
+top's LEF obstructs li1 and met1 to met5 over the whole outline, so chip-level wires end at the
+pins.
+
+Pin plan
+--------
+
+Positions are pin centres in um from the lower left corner of the die. Signal pins are on met2
+along the north and south edges and on met3 along the west and east edges. The pins are placed by
+``flow/motril_acs/floorplan.tcl`` within regions of each edge, so the LEF is the reference for
+exact positions.
+
+.. FIGURE: pin positions, from the hand-off LEF of run 018
+.. list-table:: Pin positions in run 018
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Position (um)
+   * - south
+     - ``adc_clk``
+     - x 1,344.35, right below the digitizer's ``clk_ref``
+   * - south
+     - ``adc_vin_p``, ``adc_vin_n``
+     - x 1,449.23 and 1,459.35, below ``vin_p`` and ``vin_n``
+   * - south
+     - ``VDDA``, ``VSSA`` (met4, 20 um wide, 2 um deep)
+     - x 1,534.68 to 1,554.68 and 1,564.12 to 1,584.12
+   * - west
+     - ``cap_in[71:0]``
+     - y 310.4 to 407.0
+   * - east
+     - ``cap_out[71:0]``
+     - at the height of the ``cap_in`` bit of the same index
+   * - east
+     - ``ro_valid``, ``ro_data[31:0]``, ``ro_last``, ``ro_ready``
+     - y 893.9 to 940.1
+   * - north
+     - ``scan_in[3:0]``
+     - x 90.4 to 93.2
+   * - north
+     - ``sw_state[1:0]``, ``scan_clk``, ``test_mode``, ``scan_out[7:4]``, ``corr_rst_n``
+     - x 1,451.1 to 1,458.4
+   * - north
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[7:0]``,
+       ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
+     - x 2,249.6 to 2,319.6, above the correction unit
+   * - north
+     - ``scan_en``
+     - x 2,497.1
+   * - north
+     - ``scan_out[3:0]``
+     - x 2,815.4 to 2,818.2
+   * - north
+     - ``scan_in[7:4]``
+     - x 2,903.8 to 2,906.5
+
+The core supplies ``VDD`` and ``VSS`` are pins on the met5 straps, described under Power.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Tree starts at
+     - Period
+     - Modes
+   * - ``clk_corr``
+     - ``adc_clk``
+     - the digitizer's ``clk_out``, then the clock mux ``u_corr_clock_mux``
+     - 12.5 ns
+     - func
+   * - ``clk_reg``
+     - ``reg_clk``
+     - the clock mux ``u_reg_clock_mux``
+     - 50 ns
+     - func
+   * - ``clk_scan``
+     - ``scan_clk``
+     - the buffer ``scan_clk_input`` 20 um inside the pin, then the scan input of both clock muxes
+     - 50 ns
+     - shift, capture
+
+The chip drives ``adc_clk`` with the 80 MHz sampling reference. The SDC defines ``clk_corr`` at
+that pin, and it reaches the core through the digitizer's ``clk_ref`` to ``clk_out`` arc (0.45 ns
+at ss and 0.25 ns at ff in the digitizer's views) and the clock mux next to the digitizer. The
+trunk runs through the south channel to the partitions' clock pins and up between the SRAM
+columns. ``clk_reg`` is asynchronous to ``clk_corr``, and the register port is the only data
+crossing between them. While ``test_mode`` is high both muxes pass ``scan_clk``, so ``clk_scan``
+drives both trees.
+
+The insertion delay from ``clk_out`` to any flip-flop, those inside the partitions included, is
+limited to 6.0 ns, and the four partition clock pins are held within 0.1 ns of each other at ff.
+
+.. FIGURE: clock results, flat insertion and spread (run 018), partition tree (run 017)
+.. list-table:: Clock results
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - ff
+     - Limit
+     - Run
+   * - Insertion delay from ``clk_out``, longest
+     - 6.57 ns
+     - 2.38 ns
+     - 6.0 ns
+     - 018
+   * - Insertion delay from ``clk_out``, shortest
+     - 3.85 ns
+     - 1.40 ns
+     -
+     - 018
+   * - Spread of the partition clock pins
+     - 0.080 ns
+     - 0.039 ns
+     - 0.1 ns at ff
+     - 018
+   * - Partition's internal tree, from its Liberty
+     - 1.87 ns
+     - 0.73 ns
+     -
+     - 017
+
+Resets
+------
+
+Each clock domain has a reset of its own. A reset asserts asynchronously and is released through a
+two-stage synchronizer of its domain, whose clock must run while the reset is low. With
+``test_mode`` high the synchronizers are bypassed and the resets act directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``corr_rst_n``
+     - 200 ns (16 ``adc_clk`` cycles)
+     - Everything in ``clk_corr``, the register map included. ``ro_valid`` falls at once.
+   * - ``reg_rst_n``
+     - 200 ns (4 ``reg_clk`` cycles)
+     - The ``clk_reg`` half of the register-port handshake. ``reg_ack`` falls at once.
+
+No port accepts a transfer while its domain is in reset or in the two cycles of its clock after the
+release. The capture bus has no reset. What each reset does to a transfer in flight is in the
+interface specification (Transfers and resets). In functional mode the reset ports are held to a
+12.5 ns maximum delay to the synchronizers and the asynchronous pins, with no hold check.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers behind each port, not from the clock
+pin. Minimum input and output delays are 0 ns. Each input is driven by a
+``sky130_fd_sc_hd__buf_4``, each output carries 20 fF, and the transition limit is 1.5 ns. In the
+shift and capture modes all ports are timed against ``clk_scan``. The table gives the maximum
+input or output delay in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - func
+     - shift
+     - capture
+   * - ``cap_in[71:0]``
+     - in
+     - 6.0 (``clk_corr``)
+     - 6.0
+     - 6.0
+   * - ``cap_out[71:0]``
+     - out
+     - 6.0 (``clk_corr``)
+     - 6.0
+     - 6.0
+   * - ``ro_ready``, ``sw_state[1:0]``
+     - in
+     - 5.0 (``clk_corr``)
+     - 5.0
+     - 5.0
+   * - ``ro_valid``, ``ro_data[31:0]``, ``ro_last``
+     - out
+     - 5.6 (``clk_corr``)
+     - 5.6
+     - 5.6
+   * - ``reg_req``, ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``
+     - in
+     - 22.0 (``clk_reg``)
+     - 22.0
+     - 22.0
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     - 22.0 (``clk_reg``)
+     - 22.0
+     - 22.0
+   * - ``scan_in[7:0]``
+     - in
+     - 2.5 (``clk_corr``)
+     - 20.0
+     - 20.0
+   * - ``scan_out[7:0]``
+     - out
+     - 2.5 (``clk_corr``)
+     - 20.0
+     - 20.0
+   * - ``scan_en``
+     - in
+     - held at 0
+     - 20.0
+     - held at 0
+   * - ``corr_rst_n``, ``reg_rst_n``
+     - in
+     - 12.5 maximum delay
+     - 20.0
+     - 20.0
+   * - ``test_mode``
+     - in
+     - held at 0
+     - held at 1
+     - held at 1
+   * - ``adc_clk``
+     - in
+     - clock
+     - clock, digitizer only
+     - clock, digitizer only
+   * - ``reg_clk``
+     - in
+     - clock
+     - held at 0
+     - held at 0
+   * - ``scan_clk``
+     - in
+     - held at 0
+     - clock
+     - clock
+
+The scan ports stay wired in functional mode, so they are timed there too. In the test modes
+``adc_clk`` may keep running, but it reaches only the digitizer's clock pin. The SDCs assume that
+the digitizer holds ``code`` and ``frame`` constant while ``test_mode`` is high, as the pattern
+generator does. The register port crosses between ``clk_reg`` and ``clk_corr`` under a four-phase
+handshake with two-stage synchronizers, and each direction is bounded by 12.5 ns with no hold
+check.
+
+Digitizer and keep-out
+----------------------
+
+The digitizer (420 x 260 um) sits at mid-edge on the south side. Its output window is 1.0 ns to
+3.5 ns after ``clk_out`` at all corners, and its views carry both bounds at each corner. The
+capture registers take ``code`` and ``frame`` on the falling edge of ``clk_corr`` just outside the
+keep-out, and a rising-edge stage retimes them.
+
+The keep-out is 40 um on the west, north and east sides of the digitizer, which gives a zone of
+x 1,204.30 to 1,704.30 um and y 5.44 to 305.44 um. It is a placement blockage and a routing
+obstruction on li1 and met1 to met5, its rows are cut, and no power strap enters it. The only
+opening is a met2 corridor at x 1,438.95 to 1,469.63 um through the north band of the keep-out,
+which carries the digitizer's ``clk_out``, ``code`` and ``frame`` and nothing else. The south
+side of the digitizer faces the die edge, where its clock, analog inputs and supplies arrive.
+
+Capture bus
+-----------
+
+``cap_out`` in cycle *n* equals ``cap_in`` in cycle *n* - 2 on each bit, through two register
+stages at about a third and two thirds of the die width in the south band. The capture block
+counts on this latency of exactly two cycles. The bus has no reset and ignores ``corr_rst_n``. In
+run 018 the final netlist had two stages on all 72 bits.
+
+Both stages are scan flip-flops (in chain 4 in run 018), so ``cap_out`` carries shift data while
+``scan_en`` is high. The capture block should ignore ``cap_out`` while ``test_mode`` is high.
+
+Test
+----
+
+Full scan runs with ``test_mode`` high for the whole test, ``scan_clk`` at 20 MHz and ``reg_clk``
+held low.
+
+.. FIGURE: chain lengths, from the scan shift simulation of run 018
+.. list-table:: Scan chains in run 018
+   :header-rows: 1
+
+   * - Chain
+     - Contents
+     - Flip-flops
+   * - 0, 2
+     - chains 0 and 2 of ``u_part0`` to ``u_part3`` (576 each)
+     - 2,304
+   * - 1, 3
+     - chains 1 and 3 of ``u_part0`` to ``u_part3`` (577 each)
+     - 2,308
+   * - 4
+     - lockup latch, nine falling-edge capture registers, then ``clk_corr`` registers of the top
+     - 1,792
+   * - 5, 6
+     - ``clk_corr`` registers of the top
+     - 1,792 and 1,793
+   * - 7
+     - ``clk_reg`` registers
+     - 81
+
+The protocol is as follows:
+
+* Shift. ``scan_en`` is high. The tester drives ``scan_in`` at most 20 ns after a rising edge of
+  ``clk_scan`` and not before it, and strobes ``scan_out`` between 30 ns after one rising edge and
+  the next. These times count from the mean arrival of ``clk_scan`` at the port registers. A chain of *L* flip-flops shows a bit on ``scan_out`` *L* rising edges after it was
+  driven.
+* Capture. ``scan_en`` is low and the tester pulses ``scan_clk``. Both trees run on ``clk_scan``,
+  so hold between them is checked here, the register port included.
+* Resets. With the synchronizers bypassed, the tester drives ``corr_rst_n`` and ``reg_rst_n`` like
+  ``scan_in``, at most 20 ns after a rising edge.
+* Mode change. The tester changes ``scan_en`` 20 ns after a rising edge, as the shift SDC budgets
+  it. It must then reach the nine falling-edge capture registers before the falling edge 5 ns
+  later, and the other scan enables before the next rising edge.
+
+Chain 4 begins with the falling-edge registers of the digitizer capture. A lockup latch
+(``scan_lockup_4``, ``sky130_fd_sc_hd__dlxtn_1``) sits between ``scan_in[4]`` and the first of
+them and is open while the clock is low. It adds no shift cycle. The scan shift simulation of
+run 018 passed on all eight chains with the lengths above, so the tester drives chain 4 like the
+others.
+
+Power
+-----
+
+The chip's supply meets the block at the ends of its met5 straps on the west and east edges.
+``VDDA`` and ``VSSA`` are fed only at their own pins on the south edge. These are the power sources
+that ``signoff/motril_acs.toml`` gives sign-off, written by ``scripts/power_sources.py`` from the
+routed top.
+
+* ``VDD`` and ``VSS`` straps run east-west on met5, 1.6 um wide at a pitch of 27.2 um (67 of
+  each, ``VDD`` centred at y 32.64 + 27.2 *k* um and ``VSS`` at 19.04 + 27.2 *k* um). They end on
+  the core boundary at x 4.6 and 2,903.98 um, and the feed points lie 0.8 um inside those ends.
+  The eleven straps of each net below y 305.44 um stop at the keep-out, so their west halves are fed
+  from the west edge and their east halves from the east edge.
+* The met5 straps run on over the partitions and SRAMs and drop vias to their met4 supply pins.
+* ``VDDA`` and ``VSSA`` (1.8 V, 15 mA) each have a met4 strap from the die edge straight up to the
+  digitizer's pin. No core strap enters the keep-out.
+
+Static IR drop is limited to 1% inside a partition and 2% at the top, so that the core rails stay
+within 3%, and ``VDDA`` to 2%. The analysis takes 4 mA for each SRAM (7.2 mW) and 15 mA for the
+digitizer (27 mW).
+
+.. FIGURE: static IR drop of VDD and VDDA at the top, and of the partition
+
+Run 018 measured 0.05% on ``VDD`` and 0.01% on ``VDDA`` at the top, with all top-level supply pins
+as sources, so these figures are a lower bound. Run 017 measured 0.008% in the partition. No
+recorded run has taken the edge feed points yet, so the IR drop under them is still open.
+
+.. FIGURE: total power at tt, from sign-off
+
+Sign-off in run 018 gave 229.6 mW at tt.
+
+SRAM timing views
+-----------------
+
+The SRAM comes with a typical Liberty only (``sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C``),
+which is read in all modes and at all corners. The SDCs derate its cell arcs by 10% either way
+(0.90 early, 1.10 late). The SRAM view limits its input slew to 0.04 ns, which no driver meets, so
+its pins are held to the design's 1.5 ns instead. Figures that rest on this view are estimates.
+They cover the integrator's read and write paths, the readout's catch in the bank selects and the
+top's Liberty model.
+
+The SRAM gives no Liberty arc for the moment its read data drops, so the flat timing script checks
+that each register catching read data is clocked at most 0.5 ns after its SRAM.
+
+.. FIGURE: SRAM read catch, flat, ss and ff
+
+In run 018 the worst catch register was 0.244 ns after its SRAM at ss and 0.060 ns at ff.
+
+Open limits
+-----------
+
+Each row of ``signoff/pending`` is an open miss of the block. The figures are from run 018.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Figure
+     - Limit
+   * - ``motril_acs:slack``
+     - .. FIGURE: shift setup on scan_en, test-mode hold, capture recovery, sign-off, ss
+
+       In shift mode at ss, ``scan_en`` reaches the falling-edge capture registers 7.11 ns late
+       through a chain of buffers from the north edge. In capture and shift mode at ss, hold misses
+       by 1.30 ns from ``access_rdata`` into ``reg_rdata`` and from ``reg_wdata`` and ``reg_we``
+       into the holding registers. Recovery from ``corr_rst_n`` misses by 0.24 ns in capture mode.
+     - 0 ns
+   * - ``motril_acs:clocks``
+     - .. FIGURE: port register spread and clock slew, sign-off
+
+       At ss the port registers of ``clk_corr`` stand 0.71 ns from their mean, those of ``clk_reg``
+       2.22 ns and those of the test modes 1.99 ns. 151 clock pins have over 150 ps of slew at tt,
+       525 ps at worst on the gated ``clk_reg`` branch.
+     - 0.5 ns (``clk_corr``), 1.5 ns (others), 150 ps
+   * - ``motril_acs:electrical``
+     - .. FIGURE: slew violations and unbuffered ports, sign-off
+
+       44 pins are over the slew limit at ss (2.59 ns at worst, in ``u_bank_select0``).
+       ``reg_clk`` drives 450 fF unbuffered, and ``scan_en`` meets logic with no buffer.
+     - 1.5 ns
+   * - ``clock_insertion``
+     - .. FIGURE: insertion delay from clk_out, flat
+
+       6.57 ns at ss and 2.38 ns at ff.
+     - 6.0 ns
+   * - ``flat_timing``
+     - .. FIGURE: flat timing, shift and capture modes, ss
+
+       The functional mode is met at ss and ff. In shift mode at ss, setup misses by 7.88 ns and
+       hold by 1.30 ns. In capture mode at ss, recovery from ``corr_rst_n`` to the capture
+       registers' falling edge misses by 1.02 ns and hold by 1.30 ns.
+     - 0 ns
+
+.. FIGURE: shift setup on scan_en, flat, ss
+
+Until the ``scan_en`` miss is closed, ``scan_en`` must settle at ss about 7.9 ns earlier than the
+shift SDC budgets it, which is the flat figure of run 018. The hold misses concern the test modes
+only, and functional timing was met at ss and ff in run 018.
+
+What was run
+------------
+
+These notes take their figures from runs 017 and 018: the run records, the flat timing, insertion
+and scan shift reports that ``make own-checks`` wrote for run 018, and the top's LEF that
+``make handoff`` wrote from the run 018 database. Nothing was rebuilt for them. No recorded run has
+yet signed off the top with the edge feed points.

@@ -8,77 +8,73 @@ normalizes every finished bank by its zero lag, applies a host-loaded Van Vleck 
 Q1.15 coefficients to the host interface. A four-phase register port on its own clock, a
 level-occupancy counter and a two-stage capture bus complete the block.
 
-![Top level routed, run 018: partitions in the middle row, SRAM banks A and B above with the integrators between them, the correction unit and register file in the east band, the digitizer at mid-south](runs/018-top-signoff.png)
+![Top level after its ECO, run 022: SRAM banks in the two upper rows with the integrators between them, the four partitions in the lower row, the correction unit and register file in the east band, the digitizer at mid-south, and the clock trunks from the mux drawn as thin lines](runs/022-top-eco.png)
 
 The design is not signed off. Both levels are routed to GDS. The partition passes sign-off; the
-top's sign-off run ends in FAIL, with the misses listed in `signoff/pending` and below. The RTL is
-frozen at commit 6e27eb9 (see the plan's RTL freeze section): a later RTL change needs a reason
-from a report, a review or a failing test.
+top, after its ECO stage, ends in FAIL, with the misses listed in `signoff/pending` and below. The
+RTL is frozen at commit 6e27eb9 (see the plan's RTL freeze section).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | Throughput (bench workload) | at least 1,024 products per cycle | 1,024 | bench `test=workload` | 6e27eb9 |
-| Readout of a bank, ready high (from the frame boundary, an upper bound on swap to last word) | at most 1,200 cycles | 623 | bench `test=workload` | 6e27eb9 |
-| Bench runs on the RTL | all pass | 14 of 14 items | `make bench` | 6e27eb9 |
-| Mutants, top (all, control) | 85%, 70% | 29 of 30, 19 of 20 | `make mutants` | 6e27eb9 |
-| Coverage, lines and branches | 90% | 100%, 99.6% | `make mutants` | 6e27eb9 |
-| `lag_partition` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/017 | 83053a4 |
+| Readout of a bank, ready high | at most 1,200 cycles | 623 | bench `test=workload` | 6e27eb9 |
+| Bench runs on the RTL, top | all pass | 15 of 15 items (10 runs) | runs/022 | bdfc75c |
+| Mutants, top (all, control) | 85%, 70% | 29 of 30, 19 of 20 | runs/022 | bdfc75c |
+| Mutants, partition, its own bench (all, control) | 85%, 70% | 30 of 30, 20 of 20 | `signoff run` on the partition | 0ba4cbc |
+| Coverage, lines and branches, top | 90% | 100%, 99.6% | runs/022 | bdfc75c |
+| `lag_partition` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run` on the partition | 0ba4cbc |
 | `lag_partition` setup and hold, ss and ff, extracted | 0 ns | +0.109 ns, +0.087 ns | runs/017 | 83053a4 |
+| `lag_partition` die area | at most 280,000 um2 | 277,910 um2 | runs/017 | 83053a4 |
 | `lag_partition` static IR drop | 1% | 0.008% | runs/017 | 83053a4 |
-| `motril_acs` sign-off, three modes | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; electrical and levels fail; slack and clocks open | runs/018 | 5b3db23 |
-| `motril_acs` setup, functional mode, ss and ff, extracted | 0 ns | +0.313 ns, +2.394 ns | runs/018 | 5b3db23 |
-| `motril_acs` hold, functional mode, ss and ff, extracted | 0 ns | +0.365 ns, +0.072 ns | runs/018 | 5b3db23 |
-| `motril_acs` setup and hold, shift and capture modes, ss | 0 ns | setup -7.11 ns (shift, scan_en), recovery -0.24 ns (capture), hold -1.30 ns (into the register port) | runs/018 | 5b3db23 |
-| Flat timing, functional mode (both levels, extracted) | 0 ns | setup met at ss (+2.13 ns at ff), hold +0.365 ns at ss, +0.072 ns at ff | runs/018 | 5b3db23 |
-| Partition clock pins at ff (flat) | within 0.1 ns | 0.039 ns (0.080 ns at ss) | runs/018 | 5b3db23 |
-| Insertion delay from `clk_out` (flat) | 6.0 ns | 6.57 ns at ss, 2.38 ns at ff | runs/018 | 5b3db23 |
-| SRAM read-catch clock after its SRAM (flat) | 0.5 ns | 0.244 ns at ss, 0.060 ns at ff | runs/018 | 5b3db23 |
-| Digitizer capture (flat, the macro's own views) | 0 ns | met at ss and ff (in the functional figures above) | runs/018 | 5b3db23 |
-| Capture bus stages, final netlist | exactly 2 | 2 on all 72 bits | runs/018 | 5b3db23 |
-| Scan shift through every chain, final netlists | all pass | partition 4 chains, top 8 chains (2,304 to 81 flip-flops) pass | runs/018 | 5b3db23 |
+| `motril_acs` sign-off, three modes | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; frozen, antenna and record fail; slack, clocks and electrical open | runs/022 | bdfc75c |
+| `motril_acs` setup, functional mode, ss / ff | 0 ns | 0.000 ns (lockup latch, by borrowing) / +2.157 ns | runs/022 | bdfc75c |
+| `motril_acs` hold, functional mode, ss / tt / ff | 0 ns | +0.290 / +0.053 / +0.003 ns | runs/022 | bdfc75c |
+| `motril_acs` shift and capture modes, ss | 0 ns | setup met; recovery -0.38 ns (`corr_rst_n` to the capture registers); hold -0.44 ns (-0.29 ns at ff) | runs/022 | bdfc75c |
+| Port skew, clk_corr / test modes, ss | 0.5 ns / 1.5 ns | 0.93 ns / 2.45 ns | runs/022 | bdfc75c |
+| Clock-pin slew at tt | 150 ps | 78 pins over, 768 ps worst | runs/022 | bdfc75c |
+| Slew at ss | 1.5 ns | 63 pins over, 5.57 ns worst | runs/022 | bdfc75c |
+| Insertion delay from `clk_out` (flat) | 6.0 ns | 7.30 ns at ss, 2.56 ns at ff | runs/022 | bdfc75c |
+| Flat timing, functional mode | 0 ns | met at ss and ff; 6 of 768 SRAM catch registers over 0.5 ns at ss (0.652 ns) | runs/022 | bdfc75c |
+| Digitizer capture (flat, the macro's own views) | 0 ns | met at ss and ff (in the functional figures) | runs/022 | bdfc75c |
+| Capture bus stages, final netlist | exactly 2 | 2 on all 72 bits | runs/022 | bdfc75c |
+| Scan shift through every chain | all pass | partition 4 chains, top 8 chains pass | runs/022 | bdfc75c |
 | Four-state simulation, control outputs after reset | no unknown | 0 errors in 600 cycles | `make four-state` | 6e27eb9 |
-| Partition utilization | 52% at start | 54.9% final (cells over core) | runs/017 | 83053a4 |
-| Top utilization by the plan's definition | 46% at start | 48.8% final | runs/018 | 5b3db23 |
-| Outline | about 1.6:1 | 1.59:1 (2,908.6 x 1,833.3 um) | runs/018 | 5b3db23 |
+| Top die area | at most 5,350,000 um2 | 5,332,242 um2 (2,908.6 x 1,833.3 um, 1.59:1) | runs/022 | bdfc75c |
 | Channels between partitions | at most 30 um | 29.9 um | runs/018 | 5b3db23 |
-| Static IR drop, top VDD and VDDA | 2% | 0.05%, 0.01% (fed at every top-level supply pin) | runs/018 | 5b3db23 |
-| Top DRC and LVS | clean | both clean (partitions, SRAMs and the digitizer as black boxes; density not checked) | runs/018 | 5b3db23 |
+| Static IR drop, fed at the met5 strap ends and the VDDA pins | 2% top, 3% with the partition | VDD 0.55%, VSS 0.52%, VDDA under 0.01%; partition 0.008% | runs/022 | bdfc75c |
+| Power at tt | estimate | 219.4 mW (191.5 mW of it the macros' stated figures) | runs/022 | bdfc75c |
+| Top DRC and LVS | clean | both clean (partitions, SRAMs and the digitizer as black boxes; density not checked) | runs/022 | bdfc75c |
 
-Open at the top (run 018):
+Open at the top (run 022):
 
-- Shift mode: `scan_en` reaches the digitizer capture's falling-edge flip-flops 7.1 ns late at ss.
-  Its net is a chain of buffers from the north edge, and the input budget of 20 ns leaves 5 ns to
-  the falling edge. A buffer tree from a pin near the capture registers is the next step.
-- Capture and shift modes: hold from `access_rdata` (clk_corr) into the register port's
-  `reg_rdata` (clk_reg) misses by 1.30 ns at ss and 0.61 ns at ff, and from the `reg_wdata` and
-  `reg_we` ports into the holding registers. The clk_reg tree was delayed by 2.5 ns to mend the
-  opposite direction (run 016, -2.22 ns), and its gated branch now stands 2 ns behind the mean.
-  The flow repairs hold in functional mode only.
-- Clocks: port registers of clk_corr 0.71 ns from their mean at ss (limit 0.5), of clk_reg 2.2 ns
-  (limit 1.5), and in the test modes 2.0 ns (limit 1.5). 151 clock pins have over 150 ps of slew
-  at tt (525 ps worst, the clk_reg gated branch).
-- Electrical: 44 pins over the 1.5 ns slew limit at ss (2.59 ns worst), `reg_clk` drives 450 fF
-  unbuffered, and `scan_en` meets logic without a buffer.
-- Insertion delay 6.57 ns at ss against 6.0 ns: the clock mux alone takes 1.1 ns.
-- Capture mode: recovery from `corr_rst_n` to the capture registers' falling edge misses by
-  0.24 ns at ss.
-- Levels: the top's run read the partition's sign-off report from before the last RTL change
-  (commit 6e27eb9, which touches only the correction unit). The partition's sign-off was run again
-  on the same layout afterwards (SIGNOFF PASS, the same figures), and the top's `levels` check then
-  passed on its own (`--only levels`).
+- Clock insertion is 7.30 ns from `clk_out` at ss. The clock mux drives the 15 trunk heads and
+  delay stages (1.43 ns), and every group was delayed to the latest one. A root buffer after the
+  mux and stronger delay stages are planned.
+- Test modes: recovery from `corr_rst_n` to the digitizer capture's falling-edge registers misses
+  by 0.38 ns at ss, and hold from `reg_wdata` into the holding registers by 0.44 ns at ss.
+- Clocks: the capture registers stand 0.93 ns after the clk_corr mean, the `reg_rdata` registers
+  2.45 ns after the test-mode mean, with 768 ps of clock slew at tt.
+- Electrical: 63 pins over 1.5 ns at ss, 5.57 ns worst on two long nets of the correction unit.
+- Antenna: five nets that the ECO routed again break a ratio.
+- Frozen: the check could not read its start, whose net names clash; it now starts from the
+  renamed copy.
 
-The IR figures feed each supply over all its top-level pins, so they are a lower bound. Figures
-resting on the SRAM's typical-only Liberty (with 10% derate) are estimates.
+Figures resting on the SRAM's typical-only Liberty (with 10% derate) are estimates, and so are
+the power and IR figures, which take the macros' stated power.
 
-Weaknesses of the tests that are listed and not yet mended: two mutants survive, `adc_vin_p`
-inverted at the digitizer (the digitizer's model takes its codes from the testbench and
-ignores its analog inputs) and `u_part1.unloading` never reset (caught by no bench run).
+Weaknesses of the tests that are listed and not yet mended: two mutants survive at the top,
+`adc_vin_p` inverted at the digitizer (the digitizer's model takes its codes from the testbench
+and ignores its analog inputs, and the specification gives those inputs no digital behaviour) and
+`u_part1.unloading` never reset (bench run `resets_unload` resets during the unload, but the
+effect stays inside the partition, whose own bench catches it).
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with the floorplan, clocking, budgets and power plan.
 - `doc/interface.rst`: ports, register map, readout stream and reset rules.
 - `doc/design_review.rst`: the review table and what covers each case.
+- `doc/integration.rst`: what chip integration needs, by interface.
+- `doc/partition_budgets.rst`: every partition pin's budget and its assumptions.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Tools
@@ -97,7 +93,10 @@ tests Python 3 with pytest and numpy.
 | `make mutants` | the mutant check and coverage of both levels (90% of lines and branches) |
 | `make partition-place`, `make partition-check` | the partition through global placement, and its floorplan and scan check |
 | `make early-partition`, `make early-top` | early sign-off of each level |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` at every level, and the project's own scripts |
+| `make signoff` | every level from a clean checkout to GDS, the top's ECO, `signoff run` at every level, and the project's own scripts |
+| `make top-eco` | the ECO stage on the routed top: repair from extracted parasitics and incremental routing |
+| `make release` | as `make signoff`, with the release bars, then `make handoff` |
+| `make handoff`, `make flat-reports` | the hand-off views of both levels and the digitizer, and the flat timing reports |
 | `make own-checks` | the project's own checks on the routed levels: flat timing in every mode at ss and ff, insertion delay, capture bus, scan shift, four-state simulation, utilization |
 | `make picture ODB=... PNG=...` | the layout picture of a database |
 | `make views`, `make cases` | regenerate the digitizer views and the bench cases (both are committed) |
