@@ -14,8 +14,9 @@ synth = "build/flow/motril_acs/results/sky130hd/motril_acs/base/1_2_yosys.v"
 odb = "build/flow/motril_acs/results/sky130hd/motril_acs/eco/6_final.odb"
 gds = "build/flow/motril_acs/results/sky130hd/motril_acs/eco/6_final.gds"
 
+# The ECO's start is the flow's layout with the nets renamed apart from the cells.
 [frozen]
-start = "build/flow/motril_acs/results/sky130hd/motril_acs/base/6_final.odb"
+start = "build/flow/motril_acs/results/sky130hd/motril_acs/eco/eco_named.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
 
 # POWER FEED

@@ -8,7 +8,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_named.odb eco_start.sdc
 set block [ord::get_db_block]
 set_thread_count $::env(NUM_CORES)
-read_spef $::env(RESULTS_DIR)/eco_start.spef
+read_spef -corner slow $::env(RESULTS_DIR)/eco_start_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/eco_start_fast.spef
 set ::clock_tree_built 1
 report_worst_slack -max
 report_worst_slack -min
@@ -24,8 +25,10 @@ global_route -start_incremental
 
 # CLOCK PIN SLEW
 # The tree builder hung some registers straight on its trunk nets, which reach a millimetre and
-# drive up to 16 buffers, so their clock pins saw up to 522 ps of slew at tt (run 021). Such pins
-# get a clock buffer of their own near them, a group of at most 12 to each.
+# drive up to 16 buffers, so their clock pins saw up to 522 ps of slew at tt (run 021). Each such
+# pin moves to the output of the nearest buffer that the same trunk net drives, so it gets a leaf's
+# slew and a leaf's latency. A pin whose net drives no buffer gets a clock buffer of its own near
+# it, a group of at most 12 to each.
 source $::env(FLOW_SCRIPTS_DIR)/common/fanout_tree.tcl
 source $::env(FLOW_SCRIPTS_DIR)/motril_acs/clock_balance.tcl
 set slow_pins [dict create]
@@ -37,17 +40,35 @@ foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     dict lappend slow_pins [[$iterm getNet] getName] $iterm
 }
+set moved 0
 set pin_buffers 0
-dict for {net iterms} $slow_pins {
+dict for {net_name iterms} $slow_pins {
+    set net [$block findNet $net_name]
+    set leaves {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal] || ![balance_is_buffer [[$load getInst] getMaster]]} continue
+        set output [[$load getInst] findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend leaves [list [$output getNet] [balance_location $load]] }
+    }
+    if {[llength $leaves]} {
+        foreach iterm $iterms {
+            set location [balance_location $iterm]
+            set best [lindex [lsort -real -index 1 [lmap leaf $leaves { list [lindex $leaf 0] [balance_distance [lindex $leaf 1] $location] }]] 0 0]
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+        }
+        continue
+    }
     foreach group [fanout_split $iterms 12] {
         lassign [fanout_center $group] x y
-        insert_buffer -net $net -load_pins [lmap iterm $group { balance_pin_name $iterm }] \
+        insert_buffer -net $net_name -load_pins [lmap iterm $group { balance_pin_name $iterm }] \
             -buffer_cell sky130_fd_sc_hd__clkbuf_8 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name clock_pin_buffer -net_name clock_pin_net
         incr pin_buffers
     }
 }
-utl::info FLW 1003 "$pin_buffers clock buffers for [llength [concat {*}[dict values $slow_pins]]] clock pins with slow slew."
+utl::info FLW 1003 "Clock pins with slow slew: $moved moved to a leaf, $pin_buffers buffers for the rest."
 
 # SCAN CLOCK MEETING POINT
 # The trees are measured from scan_clk again on the extracted wires, and the earlier one gets delay
@@ -71,7 +92,7 @@ for {set stage 0} {$stage < 4 && abs($apart) > 0.3} {incr stage} {
 # REPAIR
 # The margins cover the difference between this extraction and sign-off's.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.15 -setup_margin 0.1 -repair_tns 100
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 
 # LEGALIZATION
@@ -109,9 +130,9 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 # ANTENNAS
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
     if {[check_antennas] == 0} break
-    repair_antennas
+    repair_antennas -ratio_margin 20
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
 
