@@ -139,21 +139,21 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - high
      - Tap buffers on trunks of their own from the clock mux for each group of clock gates and
        each partition pin, and delay stages to the latest group's mean (plan, Clock tree).
-     - Flat insertion check (``make clock-insertion``) on the ECO layout: 7.30 ns at ss (limit 6.0) and 2.56 ns at ff on run 022, worse than run 018. Open, see the pending list.
+     - Flat insertion check (``make clock-insertion``) on the ECO layout: 7.26 ns at ss (limit 6.0) and 2.55 ns at ff on run 023, worse than run 018. Open, see the pending list.
    * - C-2
      - The clock nets routed on met2 to met5 with default rules across a 2.9 mm die, and one
        trunk stage took 1.25 ns at ss on met2.
      - medium
      - Clocks on met3 to met5 with default rules. With met2 open, global routing left 54 overflow
        (run 021).
-     - Sign-off's clocks check on the ECO layout: run 022 fails port skew (clk_corr 0.93 ns, test modes 2.45 ns) and clock-pin slew (78 pins, 768 ps at tt). Open.
+     - Sign-off's clocks check on the ECO layout: run 023 fails port skew (clk_corr 0.88 ns, test modes 2.58 ns) and clock-pin slew (78 pins, 828 ps at tt). Open.
    * - C-3
      - Port registers 0.71 ns from their mean in clk_corr (limit 0.5), 2.2 ns in clk_reg and 2.0 ns
        in the test modes (limit 1.5), and 151 clock pins over 150 ps at tt.
      - high
      - The balancing of C-1. The ECO gives the 151 registers that the tree builder hung on its
        trunk nets a clock buffer of their own, 21 buffers in all.
-     - Sign-off's clocks check on the ECO layout: run 022 fails port skew (clk_corr 0.93 ns, test modes 2.45 ns) and clock-pin slew (78 pins, 768 ps at tt). Open.
+     - Sign-off's clocks check on the ECO layout: run 023 fails port skew (clk_corr 0.88 ns, test modes 2.58 ns) and clock-pin slew (78 pins, 828 ps at tt). Open.
    * - C-4
      - The clk_reg tree's gated branch stood 2 ns behind its free registers, and three delay
        buffers after its mux moved the whole tree.
@@ -161,56 +161,56 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - The clk_reg tree is balanced as C-1, with its free registers as a group. In the test modes
        delay goes on the earlier mux's scan input only: the ECO measured the clk_reg tree 2.06 ns
        early on extracted wires and added three stages (-0.16 ns after).
-     - Sign-off's port skew in shift and capture mode: 2.45 ns on run 022 (limit 1.5), the ``reg_rdata`` registers late. Open.
+     - Sign-off's port skew in shift and capture mode: 2.58 ns on run 023 (limit 1.5), the ``reg_rdata`` registers late. Open.
    * - T-1
      - In shift mode ``scan_en`` reached the capture's falling-edge flops 7.11 ns late through a
        chain of repair buffers from the north edge.
      - high
      - An input buffer and a balanced tree, at most 24 loads per leaf buffer and 8 above, the
        partition pins included (plan, Test).
-     - Sign-off's shift-mode setup: met on run 022 (it was -7.11 ns).
+     - Sign-off's shift-mode setup: met on runs 022 and 023 (it was -7.11 ns).
    * - T-2
      - Hold missed by 1.30 ns at ss in capture and shift mode into ``reg_rdata`` and the holding
        registers, since the flow repaired the functional mode only.
      - high
      - One layout constraint set times the functional clocks and ``clk_scan`` together, from the
        tree step on and in the ECO. Every inserted buffer is connected by ``global_connect``.
-     - Sign-off's hold in every mode and its grid check: functional hold met at every corner on run 022; shift and capture -0.44 ns at ss and -0.29 ns at ff (``reg_wdata`` into the holding registers). Grid check passed. Open.
+     - Sign-off's hold in every mode and its grid check: on run 023 hold is met at ss in every mode; at ff shift and capture miss by 0.16 ns (``access_rdata`` into ``reg_rdata``) and one functional path by 0.004 ns. Grid check passed. Open.
    * - T-3
      - Recovery from ``corr_rst_n`` to the capture registers missed by 0.24 ns in capture mode.
      - medium
      - Repair sees the test modes' reset timing. The functional bound on the reset ports is taken
        out of the repair session, where it had turned the 20 ns test budget into a -21 ns miss.
-     - Sign-off's capture-mode recovery: -0.38 ns on run 022 (9 endpoints). Open.
+     - Sign-off's capture-mode recovery: -0.24 ns on run 023 (9 endpoints). Open.
    * - E-1
      - 44 pins over the 1.5 ns slew limit at ss, ``reg_clk`` with no input buffer, ``scan_en``
        meeting logic unbuffered.
      - medium
      - Input buffers on ``reg_clk`` and ``scan_en``. The ECO repairs slew and capacitance from
        extracted wires, antenna diodes included.
-     - Sign-off's electrical check: 63 pins over at ss on run 022, 5.57 ns worst on two long nets of the correction unit that the flow's extraction did not see. Open.
+     - Sign-off's electrical check: 74 pins over at ss on run 023, 5.57 ns worst on two long nets of the correction unit whose wires the ECO did not route again. Open.
    * - P-1
      - The IR figures fed VDD over all 78 met5 pins along their length.
      - medium
      - Sign-off feeds VDD and VSS at the met5 strap ends on the west and east edges and VDDA and
        VSSA at their own pins (``scripts/power_sources.py``).
-     - Sign-off's IR check: 0.55% on VDD, 0.52% on VSS and under 0.01% on VDDA on run 022, with the partition's 0.008%.
+     - Sign-off's IR check: 0.55% on VDD, 0.52% on VSS and under 0.01% on VDDA on run 023, with the partition's 0.008%.
    * - L-1
      - ``levels`` read a partition report older than the last RTL change.
      - low
      - ``make signoff`` signs the partition off before the top.
-     - Sign-off's levels check on the ECO layout: passed on runs 021 and 022.
+     - Sign-off's levels check on the ECO layout: passed on runs 021 to 023.
    * - F-1
      - Flat timing failed in shift and capture mode.
      - high
      - C-1 to T-3.
-     - ``make flat-timing`` on the ECO layout: functional mode passes at ff; at ss 6 of 768 SRAM catch registers are over 0.5 ns (0.652 ns); shift and capture fail as sign-off does (run 022). Open.
+     - ``make flat-timing`` on the ECO layout: on run 023 the functional mode misses at 6 of 768 SRAM catch registers (0.603 ns at ss) and one hold path (-0.004 ns at ff); shift and capture miss recovery by 0.30 ns at ss and hold by 0.16 ns at ff. Open.
    * - F-2
      - The last violations were fixed by rerunning the flow.
      - medium
      - ``make top-eco``: repair from extracted wires, incremental routing of the touched nets, the
        flow's final report and GDS. Sign-off holds it to the flow's layout with its frozen check.
-     - Run 022 and its sign-off.
+     - Runs 022 and 023 and their sign-off; the frozen check reports no change of ports, logic, pins or outline. One antenna net is left (run 023).
    * - M-1
      - The mutant ``u_part1.unloading`` never reset survived the top's bench.
      - low

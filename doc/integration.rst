@@ -48,8 +48,7 @@ along the north and south edges and on met3 along the west and east edges. The p
 ``flow/motril_acs/floorplan.tcl`` within regions of each edge, so the LEF is the reference for
 exact positions.
 
-.. FIGURE: pin positions, from the hand-off LEF of run 018
-.. list-table:: Pin positions in run 018
+.. list-table:: Pin positions (run 018; the floorplan is unchanged since)
    :header-rows: 1
 
    * - Edge
@@ -124,16 +123,15 @@ Clocks
 
 The chip drives ``adc_clk`` with the 80 MHz sampling reference. The SDC defines ``clk_corr`` at
 that pin, and it reaches the core through the digitizer's ``clk_ref`` to ``clk_out`` arc (0.45 ns
-at ss and 0.25 ns at ff in the digitizer's views) and the clock mux next to the digitizer. The
-trunk runs through the south channel to the partitions' clock pins and up between the SRAM
-columns. ``clk_reg`` is asynchronous to ``clk_corr``, and the register port is the only data
+at ss and 0.25 ns at ff in the digitizer's views) and the clock mux. From the mux, the register
+tree and a trunk of clock buffers for each partition clock pin and each group of clock gates
+branch out, and clocks route on met3 to met5. ``clk_reg`` is asynchronous to ``clk_corr``, and the register port is the only data
 crossing between them. While ``test_mode`` is high both muxes pass ``scan_clk``, so ``clk_scan``
 drives both trees.
 
 The insertion delay from ``clk_out`` to any flip-flop, those inside the partitions included, is
 limited to 6.0 ns, and the four partition clock pins are held within 0.1 ns of each other at ff.
 
-.. FIGURE: clock results, flat insertion and spread (run 018), partition tree (run 017)
 .. list-table:: Clock results
    :header-rows: 1
 
@@ -143,20 +141,20 @@ limited to 6.0 ns, and the four partition clock pins are held within 0.1 ns of e
      - Limit
      - Run
    * - Insertion delay from ``clk_out``, longest
-     - 6.57 ns
-     - 2.38 ns
+     - 7.26 ns
+     - 2.55 ns
      - 6.0 ns
-     - 018
+     - 023
    * - Insertion delay from ``clk_out``, shortest
-     - 3.85 ns
-     - 1.40 ns
+     - 5.79 ns
+     - 2.08 ns
      -
-     - 018
+     - 023
    * - Spread of the partition clock pins
-     - 0.080 ns
-     - 0.039 ns
+     -
+     - 0.041 ns
      - 0.1 ns at ff
-     - 018
+     - 023
    * - Partition's internal tree, from its Liberty
      - 1.87 ns
      - 0.73 ns
@@ -315,8 +313,7 @@ Test
 Full scan runs with ``test_mode`` high for the whole test, ``scan_clk`` at 20 MHz and ``reg_clk``
 held low.
 
-.. FIGURE: chain lengths, from the scan shift simulation of run 018
-.. list-table:: Scan chains in run 018
+.. list-table:: Scan chains (run 018; the same lengths shift in run 023)
    :header-rows: 1
 
    * - Chain
@@ -379,15 +376,11 @@ Static IR drop is limited to 1% inside a partition and 2% at the top, so that th
 within 3%, and ``VDDA`` to 2%. The analysis takes 4 mA for each SRAM (7.2 mW) and 15 mA for the
 digitizer (27 mW).
 
-.. FIGURE: static IR drop of VDD and VDDA at the top, and of the partition
+With the feed points above, sign-off measured 0.55% on ``VDD``, 0.52% on ``VSS`` and under 0.01%
+on ``VDDA`` at the top in run 023, and run 017 measured 0.008% in the partition, 0.56% together
+against 3%.
 
-Run 018 measured 0.05% on ``VDD`` and 0.01% on ``VDDA`` at the top, with all top-level supply pins
-as sources, so these figures are a lower bound. Run 017 measured 0.008% in the partition. No
-recorded run has taken the edge feed points yet, so the IR drop under them is still open.
-
-.. FIGURE: total power at tt, from sign-off
-
-Sign-off in run 018 gave 229.6 mW at tt.
+Sign-off in run 023 gave 219.4 mW at tt, 191.5 mW of it the macros' stated figures.
 
 SRAM timing views
 -----------------
@@ -402,14 +395,14 @@ top's Liberty model.
 The SRAM gives no Liberty arc for the moment its read data drops, so the flat timing script checks
 that each register catching read data is clocked at most 0.5 ns after its SRAM.
 
-.. FIGURE: SRAM read catch, flat, ss and ff
-
-In run 018 the worst catch register was 0.244 ns after its SRAM at ss and 0.060 ns at ff.
+In run 023 the worst catch register is 0.603 ns after its SRAM at ss (six of 768 over the 0.5 ns
+bound, an open miss) and 0.195 ns at ff. Run 018 had 0.244 ns at ss.
 
 Open limits
 -----------
 
-Each row of ``signoff/pending`` is an open miss of the block. The figures are from run 018.
+Each row of ``signoff/pending`` is an open miss of the block. The figures are from run 023, the
+top after its ECO.
 
 .. list-table::
    :header-rows: 1
@@ -418,44 +411,35 @@ Each row of ``signoff/pending`` is an open miss of the block. The figures are fr
      - Figure
      - Limit
    * - ``motril_acs:slack``
-     - .. FIGURE: shift setup on scan_en, test-mode hold, capture recovery, sign-off, ss
-
-       In shift mode at ss, ``scan_en`` reaches the falling-edge capture registers 7.11 ns late
-       through a chain of buffers from the north edge. In capture and shift mode at ss, hold misses
-       by 1.30 ns from ``access_rdata`` into ``reg_rdata`` and from ``reg_wdata`` and ``reg_we``
-       into the holding registers. Recovery from ``corr_rst_n`` misses by 0.24 ns in capture mode.
+     - In shift and capture mode, recovery from ``corr_rst_n`` to the digitizer capture's
+       falling-edge registers misses by 0.24 ns at ss, and hold from ``access_rdata`` into
+       ``reg_rdata`` by 0.16 ns at ff. One functional hold path misses by 0.004 ns at ff.
      - 0 ns
    * - ``motril_acs:clocks``
-     - .. FIGURE: port register spread and clock slew, sign-off
-
-       At ss the port registers of ``clk_corr`` stand 0.71 ns from their mean, those of ``clk_reg``
-       2.22 ns and those of the test modes 1.99 ns. 151 clock pins have over 150 ps of slew at tt,
-       525 ps at worst on the gated ``clk_reg`` branch.
+     - At ss the capture registers stand 0.88 ns after the ``clk_corr`` mean, and the
+       ``reg_rdata`` registers 2.58 ns after the test-mode mean. 78 clock pins have over 150 ps of
+       slew at tt, 828 ps at worst on the ``reg_rdata`` registers.
      - 0.5 ns (``clk_corr``), 1.5 ns (others), 150 ps
    * - ``motril_acs:electrical``
-     - .. FIGURE: slew violations and unbuffered ports, sign-off
-
-       44 pins are over the slew limit at ss (2.59 ns at worst, in ``u_bank_select0``).
-       ``reg_clk`` drives 450 fF unbuffered, and ``scan_en`` meets logic with no buffer.
+     - 74 pins are over the slew limit at ss, 5.57 ns at worst on two long nets of the
+       correction unit.
      - 1.5 ns
+   * - ``motril_acs:antenna``
+     - One net of the ECO breaks the met1 ratio (1,009 against 400).
+     - the kit's ratios
+   * - ``motril_acs:record``
+     - The main figures moved and were not recorded again.
+     - within 2%
    * - ``clock_insertion``
-     - .. FIGURE: insertion delay from clk_out, flat
-
-       6.57 ns at ss and 2.38 ns at ff.
+     - 7.26 ns at ss and 2.55 ns at ff, flat.
      - 6.0 ns
    * - ``flat_timing``
-     - .. FIGURE: flat timing, shift and capture modes, ss
+     - Six SRAM catch registers are up to 0.603 ns after their SRAM at ss. In shift and capture
+       mode recovery misses by 0.30 ns at ss and hold by 0.16 ns at ff.
+     - 0 ns, 0.5 ns
 
-       The functional mode is met at ss and ff. In shift mode at ss, setup misses by 7.88 ns and
-       hold by 1.30 ns. In capture mode at ss, recovery from ``corr_rst_n`` to the capture
-       registers' falling edge misses by 1.02 ns and hold by 1.30 ns.
-     - 0 ns
-
-.. FIGURE: shift setup on scan_en, flat, ss
-
-Until the ``scan_en`` miss is closed, ``scan_en`` must settle at ss about 7.9 ns earlier than the
-shift SDC budgets it, which is the flat figure of run 018. The hold misses concern the test modes
-only, and functional timing was met at ss and ff in run 018.
+Functional timing met at ss and ff in run 023, apart from one hold path at ff (-0.004 ns). The
+``scan_en`` budget of the shift SDC holds: shift-mode setup met in runs 022 and 023.
 
 What was run
 ------------

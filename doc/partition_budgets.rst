@@ -116,8 +116,6 @@ Sign-off times the partition in the func and shift modes with these budgets. The
 hand-off Liberty use the SDC's flow mode, which is the functional mode with ``scan_en`` free at a
 5.0 ns input delay and with no driving cell on ``clk``.
 
-.. FIGURE: partition sign-off, setup and hold, run 017
-
 The partition alone meets its budgets. In run 017 it passed sign-off with a setup slack of
 +0.109 ns at ss and a hold slack of +0.087 ns.
 
@@ -135,7 +133,10 @@ worst path of each chain hop and of each ``lag_data`` path, and the SRAM read ca
 negative setup slack at ss, on negative hold slack at either corner, on a clock pin spread over
 0.1 ns at ff, and on an SRAM catch register clocked more than 0.5 ns after its SRAM.
 
-.. FIGURE: flat timing across the partition boundaries, func and shift mode, ss and ff
+In run 023 every chain hop between partitions keeps 7.43 ns of setup slack at ss and 10.62 ns at
+ff in functional mode, and the clock pins spread 0.041 ns at ff. The table gives run 018's full
+figures.
+
 .. list-table:: Flat timing, run 018
    :header-rows: 1
 

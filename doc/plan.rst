@@ -406,18 +406,18 @@ each other at ff (case R10).
 
    * - Stage at ss, from ``clk_out``
      - Plan
-     - Run 022 (flat)
+     - Run 023 (flat)
    * - to the mux output
      - 1.0 ns
      - 1.43 ns
    * - to the partitions' registers (1.9 ns of it inside a partition)
      - 4.9 ns
-     - 6.17 to 6.57 ns
+     - 6.16 to 6.57 ns
    * - to every register, the top's included
      - 4.9 ns, at most 6.0 ns
-     - 5.80 to 7.30 ns
+     - 5.79 to 7.26 ns
 
-Run 022 misses the limit. The mux drives the 15 trunk heads and delay stages (520 fF, 1.43 ns),
+Run 023 misses the limit. The mux drives the 15 trunk heads and delay stages (520 fF, 1.43 ns),
 the register tree's delay stage is a clkbuf_2 on a long wire (1.41 ns), and every group was
 delayed to the latest one. A root buffer after the mux and delay stages of clock buffers next to
 the trunk heads are the planned fix.

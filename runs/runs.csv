@@ -21,3 +21,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 020,motril_acs,4_cts probe,-,-,-,-,-,-,81f4e06,clock taps on the built tree swung the groups between -1.6 and +2.6 ns; trunks of their own converged within 0.2 ns
 021,motril_acs,6_final,-0.31,-,-0.72,0,0,428440,81f4e06,clock trunks and repair in every mode; clocks on met3 (met2 left 54 overflow); sign-off could not read the netlist (nets named like cells)
 022,motril_acs,6_final eco,-0.38,-,-0.44,0,0,431695,bdfc75c,first ECO: functional mode closed; test-mode hold and recovery open; insertion 7.30 ns flat at ss; 5 antenna nets
+023,motril_acs,6_final eco,-0.24,-,-0.16,0,0,436876,31813d2,ECO with the kit extraction: hold met at ss in every mode; recovery -0.24; 1 antenna net; insertion 7.26 ns flat at ss; frozen passes

@@ -8,7 +8,7 @@ normalizes every finished bank by its zero lag, applies a host-loaded Van Vleck 
 Q1.15 coefficients to the host interface. A four-phase register port on its own clock, a
 level-occupancy counter and a two-stage capture bus complete the block.
 
-![Top level after its ECO, run 022: SRAM banks in the two upper rows with the integrators between them, the four partitions in the lower row, the correction unit and register file in the east band, the digitizer at mid-south, and the clock trunks from the mux drawn as thin lines](runs/022-top-eco.png)
+![Top level after its ECO, run 023: SRAM banks in the two upper rows with the integrators between them, the four partitions in the lower row, the correction unit and register file in the east band, the digitizer at mid-south, and the clock trunks from the mux drawn as thin lines](runs/023-top-eco.png)
 
 The design is not signed off. Both levels are routed to GDS. The partition passes sign-off; the
 top, after its ECO stage, ends in FAIL, with the misses listed in `signoff/pending` and below. The
@@ -18,46 +18,55 @@ RTL is frozen at commit 6e27eb9 (see the plan's RTL freeze section).
 |---|---|---|---|---|
 | Throughput (bench workload) | at least 1,024 products per cycle | 1,024 | bench `test=workload` | 6e27eb9 |
 | Readout of a bank, ready high | at most 1,200 cycles | 623 | bench `test=workload` | 6e27eb9 |
-| Bench runs on the RTL, top | all pass | 15 of 15 items (10 runs) | runs/022 | bdfc75c |
-| Mutants, top (all, control) | 85%, 70% | 29 of 30, 19 of 20 | runs/022 | bdfc75c |
+| Bench runs on the RTL, top | all pass | 15 of 15 items (10 runs) | runs/023 | 31813d2 |
+| Mutants, top (all, control) | 85%, 70% | 29 of 30, 19 of 20 | runs/023 | 31813d2 |
 | Mutants, partition, its own bench (all, control) | 85%, 70% | 30 of 30, 20 of 20 | `signoff run` on the partition | 0ba4cbc |
-| Coverage, lines and branches, top | 90% | 100%, 99.6% | runs/022 | bdfc75c |
+| Coverage, lines and branches, top | 90% | 100%, 99.6% | runs/023 | 31813d2 |
 | `lag_partition` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run` on the partition | 0ba4cbc |
 | `lag_partition` setup and hold, ss and ff, extracted | 0 ns | +0.109 ns, +0.087 ns | runs/017 | 83053a4 |
 | `lag_partition` die area | at most 280,000 um2 | 277,910 um2 | runs/017 | 83053a4 |
 | `lag_partition` static IR drop | 1% | 0.008% | runs/017 | 83053a4 |
-| `motril_acs` sign-off, three modes | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; frozen, antenna and record fail; slack, clocks and electrical open | runs/022 | bdfc75c |
-| `motril_acs` setup, functional mode, ss / ff | 0 ns | 0.000 ns (lockup latch, by borrowing) / +2.157 ns | runs/022 | bdfc75c |
-| `motril_acs` hold, functional mode, ss / tt / ff | 0 ns | +0.290 / +0.053 / +0.003 ns | runs/022 | bdfc75c |
-| `motril_acs` shift and capture modes, ss | 0 ns | setup met; recovery -0.38 ns (`corr_rst_n` to the capture registers); hold -0.44 ns (-0.29 ns at ff) | runs/022 | bdfc75c |
-| Port skew, clk_corr / test modes, ss | 0.5 ns / 1.5 ns | 0.93 ns / 2.45 ns | runs/022 | bdfc75c |
-| Clock-pin slew at tt | 150 ps | 78 pins over, 768 ps worst | runs/022 | bdfc75c |
-| Slew at ss | 1.5 ns | 63 pins over, 5.57 ns worst | runs/022 | bdfc75c |
-| Insertion delay from `clk_out` (flat) | 6.0 ns | 7.30 ns at ss, 2.56 ns at ff | runs/022 | bdfc75c |
-| Flat timing, functional mode | 0 ns | met at ss and ff; 6 of 768 SRAM catch registers over 0.5 ns at ss (0.652 ns) | runs/022 | bdfc75c |
-| Digitizer capture (flat, the macro's own views) | 0 ns | met at ss and ff (in the functional figures) | runs/022 | bdfc75c |
-| Capture bus stages, final netlist | exactly 2 | 2 on all 72 bits | runs/022 | bdfc75c |
-| Scan shift through every chain | all pass | partition 4 chains, top 8 chains pass | runs/022 | bdfc75c |
-| Four-state simulation, control outputs after reset | no unknown | 0 errors in 600 cycles | `make four-state` | 6e27eb9 |
-| Top die area | at most 5,350,000 um2 | 5,332,242 um2 (2,908.6 x 1,833.3 um, 1.59:1) | runs/022 | bdfc75c |
-| Channels between partitions | at most 30 um | 29.9 um | runs/018 | 5b3db23 |
-| Static IR drop, fed at the met5 strap ends and the VDDA pins | 2% top, 3% with the partition | VDD 0.55%, VSS 0.52%, VDDA under 0.01%; partition 0.008% | runs/022 | bdfc75c |
-| Power at tt | estimate | 219.4 mW (191.5 mW of it the macros' stated figures) | runs/022 | bdfc75c |
-| Top DRC and LVS | clean | both clean (partitions, SRAMs and the digitizer as black boxes; density not checked) | runs/022 | bdfc75c |
+| `motril_acs` sign-off, three modes, after the ECO | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; antenna (1 net) and record fail; slack, clocks and electrical open | runs/023 | 31813d2 |
+| `motril_acs` setup, functional mode, ss / ff | 0 ns | +0.017 ns (lockup latch, by borrowing) / +2.232 ns | runs/023 | 31813d2 |
+| `motril_acs` hold, functional mode, ss / tt / ff | 0 ns | +0.310 / +0.036 / -0.004 ns (1 endpoint) | runs/023 | 31813d2 |
+| `motril_acs` shift and capture modes | 0 ns | setup met; recovery -0.24 ns at ss (`corr_rst_n` to the capture registers); hold met at ss, -0.16 ns at ff (`access_rdata` into `reg_rdata`) | runs/023 | 31813d2 |
+| Port skew, clk_corr / test modes, ss | 0.5 ns / 1.5 ns | 0.88 ns / 2.58 ns | runs/023 | 31813d2 |
+| Clock-pin slew at tt | 150 ps | 78 pins over, 828 ps worst | runs/023 | 31813d2 |
+| Slew at ss | 1.5 ns | 74 pins over, 5.57 ns worst | runs/023 | 31813d2 |
+| Insertion delay from `clk_out` (flat) | 6.0 ns | 7.26 ns at ss, 2.55 ns at ff | runs/023 | 31813d2 |
+| Flat timing, functional mode | 0 ns | setup met; hold -0.004 ns at ff; 6 of 768 SRAM catch registers over 0.5 ns at ss (0.603 ns); partition clock pins 0.041 ns apart at ff | runs/023 | 31813d2 |
+| Flat timing, shift and capture modes | 0 ns | recovery -0.30 ns at ss, hold -0.16 ns at ff | runs/023 | 31813d2 |
+| Digitizer capture (flat, the macro's own views) | 0 ns | met at ss and ff (in the functional figures) | runs/023 | 31813d2 |
+| Capture bus stages, final netlist | exactly 2 | 2 on all 72 bits | runs/023 | 31813d2 |
+| Scan shift through every chain | all pass | partition 4 chains, top 8 chains pass | runs/023 | 31813d2 |
+| Four-state simulation, control outputs after reset | no unknown | 0 errors in 600 cycles | runs/023 | 31813d2 |
+| Top die area | at most 5,350,000 um2 | 5,332,242 um2 (2,908.6 x 1,833.3 um, 1.59:1) | runs/023 | 31813d2 |
+| Top utilization by the plan's definition | 46% at start | 48.5% final | runs/023 | 31813d2 |
+| Channels between partitions | at most 30 um | 29.9 um | runs/023 | 31813d2 |
+| Static IR drop, fed at the met5 strap ends and the VDDA pins | 2% top, 3% with the partition | VDD 0.55%, VSS 0.52%, VDDA under 0.01%; partition 0.008% | runs/023 | 31813d2 |
+| Power at tt | estimate | 219.4 mW (191.5 mW of it the macros' stated figures) | runs/023 | 31813d2 |
+| Top DRC and LVS | clean | both clean (partitions, SRAMs and the digitizer as black boxes; density not checked) | runs/023 | 31813d2 |
+| ECO held to the flow's layout (frozen) | no change of ports, logic, pins, outline | 0 changes; 696 cells added, 10 resized, 3 moved | runs/023 | 31813d2 |
 
-Open at the top (run 022):
+Open at the top (run 023, all listed in `signoff/pending`):
 
-- Clock insertion is 7.30 ns from `clk_out` at ss. The clock mux drives the 15 trunk heads and
-  delay stages (1.43 ns), and every group was delayed to the latest one. A root buffer after the
-  mux and stronger delay stages are planned.
+- Clock insertion is 7.26 ns from `clk_out` at ss against 6.0 ns. The clock mux drives the trunk
+  heads and delay stages (1.43 ns at ss), and every group was delayed to the latest one. A root
+  buffer after the mux and stronger delay stages are the planned fix. Run 018 had 6.57 ns.
 - Test modes: recovery from `corr_rst_n` to the digitizer capture's falling-edge registers misses
-  by 0.38 ns at ss, and hold from `reg_wdata` into the holding registers by 0.44 ns at ss.
-- Clocks: the capture registers stand 0.93 ns after the clk_corr mean, the `reg_rdata` registers
-  2.45 ns after the test-mode mean, with 768 ps of clock slew at tt.
-- Electrical: 63 pins over 1.5 ns at ss, 5.57 ns worst on two long nets of the correction unit.
-- Antenna: five nets that the ECO routed again break a ratio.
-- Frozen: the check could not read its start, whose net names clash; it now starts from the
-  renamed copy.
+  by 0.24 ns at ss, and hold from `access_rdata` into `reg_rdata` by 0.16 ns at ff.
+- Clocks: the capture registers stand 0.88 ns after the clk_corr mean, and the `reg_rdata`
+  registers 2.58 ns after the test-mode mean with 828 ps of clock slew at tt. They hang on the
+  register access gate's tree, which reaches from the east band to the register port.
+- Electrical: 74 pins over 1.5 ns at ss, 5.57 ns worst on two long nets of the correction unit
+  whose wires the ECO did not route again.
+- Antenna: one clock-pin buffer's net of the ECO breaks the met1 ratio.
+- Record: the main figures moved and were not recorded again, since the top is not signed off.
+- Flat timing: besides the misses above, 6 of 768 SRAM catch registers are up to 0.603 ns after
+  their SRAM at ss (limit 0.5), and one functional hold path misses by 0.004 ns at ff.
+
+Release 1.0 has not been made: `make release` exists, but no release run from a clean checkout has
+been done, because the top is not signed off and the full build with its ECO takes about three hours.
 
 Figures resting on the SRAM's typical-only Liberty (with 10% derate) are estimates, and so are
 the power and IR figures, which take the macros' stated power.
