@@ -36,6 +36,8 @@ proc balance_pin_name {iterm} { string cat [[$iterm getInst] getName] / [[$iterm
 
 proc balance_is_buffer {master} { regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf|dlygate)} [$master getName] }
 proc balance_is_gate {master} { regexp {__s?dlclkp} [$master getName] }
+# A group buffer (pre_cts.tcl) heads a group of free-running registers and stands for a gate here.
+proc balance_is_group {inst} { string match *_group_* [$inst getName] }
 
 # Walks the tree below net through buffers. Returns {nets flops gates macros}: the free-running
 # nets, the register clock pins reached without a gate, and the gate and macro clock pins met.
@@ -55,7 +57,7 @@ proc balance_walk {net} {
                 set master [$inst getMaster]
                 if {[$master isBlock]} {
                     lappend macros $iterm
-                } elseif {[balance_is_gate $master]} {
+                } elseif {[balance_is_gate $master] || [balance_is_group $inst]} {
                     lappend gates $iterm
                 } elseif {[balance_is_buffer $master]} {
                     foreach output [$inst getITerms] {
@@ -74,8 +76,19 @@ proc balance_walk {net} {
 # Register clock pins behind a gate, through any further gates.
 proc balance_gated_flops {gate} {
     set output [[$gate getInst] findITerm GCLK]
+    if {$output eq "NULL"} { set output [[$gate getInst] findITerm X] }
     lassign [balance_walk [$output getNet]] nets flops gates macros
     foreach inner $gates { lappend flops {*}[balance_gated_flops $inner] }
+    return $flops
+}
+
+# Register clock pins below net that no clock gate stops: those on its tree and behind its group
+# buffers.
+proc balance_free_flops {net} {
+    lassign [balance_walk $net] nets flops gates macros
+    foreach gate $gates {
+        if {[balance_is_group [$gate getInst]]} { lappend flops {*}[balance_gated_flops $gate] }
+    }
     return $flops
 }
 
@@ -137,7 +150,7 @@ proc balance_clock {root_net clock partition_latency} {
         }
     }
     set free_group [expr {[llength $flops] <= 64}]
-    if {$free_group} { dict set groups $clock/free $flops }
+    if {$free_group && [llength $flops]} { dict set groups $clock/free $flops }
 
     # TAPS AND TRUNKS
     set taps [dict create]
@@ -154,11 +167,16 @@ proc balance_clock {root_net clock partition_latency} {
         foreach iterm $pins {
             if {[$iterm getNet] eq "NULL"} { $iterm connect $root }
         }
-        insert_buffer -net [[[lindex $pins 0] getNet] getName] -load_pins $names -load_pins_on_diff_nets \
-            -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
-            -buffer_name ${clock}_tap_$index -net_name ${clock}_tap_${index}_net
-        set tap [[balance_driver [[lindex $pins 0] getNet]] getInst]
-        set input [$tap findITerm A]
+        if {[llength $pins] == 1 && [balance_is_group [[lindex $pins 0] getInst]]} {
+            # A group buffer is its group's tap.
+            set input [lindex $pins 0]
+        } else {
+            insert_buffer -net [[[lindex $pins 0] getNet] getName] -load_pins $names -load_pins_on_diff_nets \
+                -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+                -buffer_name ${clock}_tap_$index -net_name ${clock}_tap_${index}_net
+            set tap [[balance_driver [[lindex $pins 0] getNet]] getInst]
+            set input [$tap findITerm A]
+        }
         $input disconnect
         $input connect $root
         set head [balance_pin_name $input]
@@ -180,7 +198,7 @@ proc balance_clock {root_net clock partition_latency} {
         set offset 0.0
         foreach iterm $pins {
             set master [[$iterm getInst] getMaster]
-            if {[balance_is_gate $master]} {
+            if {[balance_is_gate $master] || [balance_is_group [$iterm getInst]]} {
                 lappend sinks {*}[lmap flop [balance_gated_flops $iterm] { balance_pin_name $flop }]
             } elseif {![$master isBlock]} {
                 lappend sinks [balance_pin_name $iterm]
@@ -209,14 +227,37 @@ proc balance_clock {root_net clock partition_latency} {
     }
 
     # EMPTIED BUFFERS
-    # The tree builder's buffers that drove only gates and partition pins now drive nothing.
+    # The tree builder's buffers that drove only gates and partition pins now drive nothing but the
+    # dummy loads that it added for balance. One such branch hung 1.4 mm of wire on the clock mux
+    # and took it from about 0.35 to 1.22 ns at ss (run 023). Its dummy loads go, and the buffers.
     set removed 0
     set changed 1
     while {$changed} {
         set changed 0
         foreach net [lindex [balance_walk $root] 0] {
             set driver [balance_driver $net]
-            if {$driver eq "NULL" || [llength [$net getITerms]] > 1} continue
+            if {$driver eq "NULL"} continue
+            set dummies {}
+            set real 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                if {[string match clkload* [[$iterm getInst] getName]]} {
+                    lappend dummies [$iterm getInst]
+                } else {
+                    incr real
+                }
+            }
+            if {$real} continue
+            foreach dummy $dummies {
+                foreach output [$dummy getITerms] {
+                    set dummy_net [$output getNet]
+                    if {![$output isOutputSignal] || $dummy_net eq "NULL"} continue
+                    $output disconnect
+                    if {[llength [$dummy_net getITerms]] == 0 && [llength [$dummy_net getBTerms]] == 0} { odb::dbNet_destroy $dummy_net }
+                }
+                odb::dbInst_destroy $dummy
+                incr removed
+            }
             set inst [$driver getInst]
             if {![balance_is_buffer [$inst getMaster]]} continue
             odb::dbInst_destroy $inst
@@ -262,12 +303,12 @@ proc balance_clock {root_net clock partition_latency} {
 }
 
 # Delay stages on a mux's scan clock input, so that the two trees meet in the test modes.
-proc balance_scan_delay {mux_pin stages} {
+proc balance_scan_delay {mux_pin stages {cell sky130_fd_sc_hd__clkdlybuf4s50_2}} {
     set inst [[ord::get_db_block] findInst [file dirname $mux_pin]]
     lassign [balance_location [$inst findITerm [file tail $mux_pin]]] x y
     for {set stage 0} {$stage < $stages} {incr stage} {
         set net [[$inst findITerm [file tail $mux_pin]] getNet]
-        insert_buffer -net [$net getName] -load_pins [list $mux_pin] -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 \
+        insert_buffer -net [$net getName] -load_pins [list $mux_pin] -buffer_cell $cell \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name scan_delay -net_name scan_delay_net
     }
 }

@@ -111,17 +111,18 @@ set reg_target [balance_clock [$reg_root getName] clk_reg 0.0]
 # In the test modes scan_clk drives both trees, which must meet within the port skew limit. The
 # earlier one gets delay stages on its mux's scan input only, which leaves the functional clocks
 # as they are.
-lassign [balance_walk $corr_root] nets corr_flops
-lassign [balance_walk $reg_root] nets reg_flops
-set corr_flops [lmap iterm $corr_flops { balance_pin_name $iterm }]
-set reg_flops [lmap iterm $reg_flops { balance_pin_name $iterm }]
+set corr_flops [lmap iterm [balance_free_flops $corr_root] { balance_pin_name $iterm }]
+set reg_flops [lmap iterm [balance_free_flops $reg_root] { balance_pin_name $iterm }]
 for {set stage 0} {$stage < 8} {incr stage} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set apart [expr {[balance_mean $corr_flops clk_scan] - [balance_mean $reg_flops clk_scan]}]
     utl::info FLW 994 [format "Test modes: clk_reg tree %+.3f ns from the clk_corr tree" [expr {-$apart}]]
-    if {abs($apart) < 0.4} break
-    balance_scan_delay [expr {$apart > 0 ? "u_reg_clock_mux/u_cell/A1" : "u_corr_clock_mux/u_cell/A1"}] 1
+    if {abs($apart) < 0.2} break
+    # A delay cell takes about 0.9 ns at ss and a clkbuf_2 about 0.25 ns: with the delay cell alone
+    # the two trees swung by 0.45 ns either way without meeting.
+    balance_scan_delay [expr {$apart > 0 ? "u_reg_clock_mux/u_cell/A1" : "u_corr_clock_mux/u_cell/A1"}] 1 \
+        [expr {abs($apart) > 0.6 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_2"}]
 }
 
 # SCAN ENABLE TREE

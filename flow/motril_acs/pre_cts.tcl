@@ -28,11 +28,100 @@ foreach inst [[ord::get_db_block] getInsts] {
     $iterm disconnect
 }
 
+# REGISTER PORT
+# The register port's registers, its reset synchronizer and its clock mux belong by the reg_* pins
+# on the north edge. The placer drew them along the top's scan chains to the west corner and over
+# the east band, so the clk_reg tree ran 2.2 mm west to the mux and 3 mm back east to its gates,
+# and reg_rdata missed the port skew and the clock slew limits (runs 021 to 023). They move here
+# to a box under the pins, spread at a third of its area, and are legalized there.
+set block [ord::get_db_block]
+set port_x {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^reg_} [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    lappend port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set port_insts {}
+set port_area 0.0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_reg_(port|reset_sync|clock_mux)/} [$inst getName]]} continue
+    lappend port_insts $inst
+    set master [$inst getMaster]
+    set port_area [expr {$port_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set port_rows 10
+set port_width [expr {int($port_area * 3.0 / ($port_rows * $row_height))}]
+set port_center [expr {([tcl::mathfunc::min {*}$port_x] + [tcl::mathfunc::max {*}$port_x]) / 2}]
+set port_left [expr {max([$core xMin], min([$core xMax] - $port_width, $port_center - $port_width / 2))}]
+set port_top [expr {[$core yMax] - 2 * $row_height}]
+set columns [expr {int(ceil(double([llength $port_insts]) / $port_rows))}]
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $port_insts] {
+    set x [expr {$port_left + ($index / $port_rows) * $port_width / $columns}]
+    set y [expr {$port_top - ($index % $port_rows) * $row_height}]
+    $inst setLocation $x $y
+    incr index
+}
+detailed_placement
+utl::info FLW 965 [format "Register port: %d cells moved to %.0f x %.0f um at (%.0f, %.0f)" [llength $port_insts] \
+    [ord::dbu_to_microns $port_width] [ord::dbu_to_microns [expr {$port_rows * $row_height}]] \
+    [ord::dbu_to_microns $port_left] [ord::dbu_to_microns [expr {$port_top - ($port_rows - 1) * $row_height}]]]
+
+# FREE-RUNNING REGISTER GROUPS
+# One tree over the correlator clock's 1,082 free-running registers, from the integrators to the
+# capture bus and the frame control, spread 1.3 ns at ss after routing (run 023), and its port
+# registers missed the port skew limit by 0.38 ns. Each module's registers now get a group buffer
+# at their centre, whose net the tree builder takes as a root of its own, and the tree step gives
+# each group buffer a trunk and delay stages like a clock gate's. An integrator goes with its bank
+# select, the capture bus by stage, and groups of fewer than 16 registers join one group.
+proc group_key {name} {
+    if {[regexp {^u_(integ|bank_select)(\d+)/} $name -> kind index]} { return integ$index }
+    if {[regexp {^u_capture_bus/cap_stage1} $name]} { return capture_stage1 }
+    if {[regexp {^u_capture_bus/} $name]} { return capture_stage2 }
+    regsub {/.*} $name {} key
+    regsub {^u_} $key {} key
+    return $key
+}
+set corr_net [[[$block findInst u_corr_clock_mux/u_cell] findITerm X] getNet]
+set free_groups [dict create]
+foreach iterm [$corr_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [regexp {__s?dlclkp} [[$inst getMaster] getName]]} continue
+    dict lappend free_groups [group_key [$inst getName]] $iterm
+}
+set small {}
+dict for {key iterms} $free_groups {
+    if {[llength $iterms] < 16} {
+        lappend small {*}$iterms
+        dict unset free_groups $key
+    }
+}
+if {[llength $small]} { dict set free_groups other $small }
+dict for {key iterms} $free_groups {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $iterms]}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $iterms]}]
+    }
+    set names [lmap iterm $iterms { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    insert_buffer -net [$corr_net getName] -load_pins $names -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+        -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+        -buffer_name clk_corr_group_$key -net_name clk_corr_group_${key}_net
+    utl::info FLW 966 [format "clk_corr group %s: %d registers at (%.0f, %.0f)" $key [llength $iterms] \
+        [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+}
+detailed_placement
+
 # TREE ROOTS
 # The correlator clock reaches the core through the digitizer, and the tree builder stops at a macro
 # pin, so it would find one sink on adc_clk and build nothing. The trees are therefore rooted at the
-# clock muxes' outputs by name, and every net that a clock gate drives is listed too, since a listed
-# root gets no tree behind its gates otherwise.
+# clock muxes' outputs by name, and every net that a clock gate or a group buffer drives is listed
+# too, since a listed root gets no tree behind its gates otherwise.
 set clock_roots {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
@@ -40,12 +129,14 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend clock_roots [[$inst findITerm X] getNet]
     } elseif {[regexp {__s?dlclkp} $master]} {
         lappend clock_roots [[$inst findITerm GCLK] getNet]
+    } elseif {[string match clk_corr_group_* [$inst getName]]} {
+        lappend clock_roots [[$inst findITerm X] getNet]
     }
 }
 # The names go to the tree builder as one space-separated word, with their escapes intact.
 set root_names [join [lmap net $clock_roots { $net getName }] " "]
 set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -clk_nets {$root_names}"
-utl::info FLW 964 "Clock trees rooted at [llength $clock_roots] nets: the two clock muxes and the clock gates."
+utl::info FLW 964 "Clock trees rooted at [llength $clock_roots] nets: the two clock muxes, the clock gates and the group buffers."
 
 # CLOCK MUX DRIVE
 # Each clock mux drives the root of its tree. As mux2_1 it carried 0.28 pF against its limit of
