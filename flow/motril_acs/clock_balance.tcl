@@ -184,10 +184,22 @@ proc balance_clock {root_net clock partition_latency} {
         set length [expr {(abs($x - $root_x) + abs($y - $root_y)) / 1000.0}]
         set stages [expr {max(1, int(ceil($length / $trunk_um)))}]
         for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
-            # Along x first, then along y.
-            set along [expr {$length * $stage / $stages * 1000.0}]
+            # The first stage stands a little way out on its own path, not at the mux: 21 groups'
+            # trunks and delay stages in one spot overflowed met3 and met4, which alone carry
+            # clocks there (run 024, 204 overflows).
+            set offset [expr {min(120.0, $length / 2.0)}]
+            set along [expr {($offset + ($length - $offset) * $stage / $stages) * 1000.0}]
+            # A group south of the SRAM rows is reached down the mux's column gap first, since a
+            # stage along a row there would stand on an SRAM; every other group along the row first.
             set dx [expr {abs($x - $root_x)}]
-            if {$along <= $dx} {
+            set dy [expr {abs($y - $root_y)}]
+            if {$y < $root_y - 300000} {
+                if {$along <= $dy} {
+                    set location [list $root_x [expr {$root_y - $along}]]
+                } else {
+                    set location [list [expr {$root_x + ($x > $root_x ? 1 : -1) * ($along - $dy)}] $y]
+                }
+            } elseif {$along <= $dx} {
                 set location [list [expr {$root_x + ($x > $root_x ? 1 : -1) * $along}] $root_y]
             } else {
                 set location [list $x [expr {$root_y + ($y > $root_y ? 1 : -1) * ($along - $dx)}]]
@@ -291,7 +303,8 @@ proc balance_clock {root_net clock partition_latency} {
             set cell [expr {$late < -0.7 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_2"}]
             set new_heads {}
             foreach head $heads {
-                set delay [balance_insert $head $cell $root_location ${clock}_delay]
+                # Beside the head it delays, so that each group's stages stand apart.
+                set delay [balance_insert $head $cell [balance_location [[ord::get_db_block] findITerm $head]] ${clock}_delay]
                 lappend new_heads [balance_pin_name [$delay findITerm A]]
             }
             dict set taps $key [list $new_heads $sinks $offset]

@@ -28,12 +28,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     $iterm disconnect
 }
 
-# REGISTER PORT
-# The register port's registers, its reset synchronizer and its clock mux belong by the reg_* pins
-# on the north edge. The placer drew them along the top's scan chains to the west corner and over
-# the east band, so the clk_reg tree ran 2.2 mm west to the mux and 3 mm back east to its gates,
-# and reg_rdata missed the port skew and the clock slew limits (runs 021 to 023). They move here
-# to a box under the pins, spread at a third of its area, and are legalized there.
+# REGISTER PORT CLOCK
+# The register clock's mux, its reset synchronizer and the port's handshake registers belong by the
+# reg_* pins on the north edge. The placer drew them along the top's scan chains to the west corner,
+# so the clk_reg tree ran 2.2 mm west to the mux and 3 mm back east to its gates, and reg_rdata
+# missed the port skew and clock slew limits (runs 021 to 023). They move to a box under the pins,
+# spread at a fifth of its area, and are legalized there. The holding and read data registers stay
+# by their data: moved too, their 73 nets from the east band overflowed global routing under the
+# pins (run 024, 248 overflows). The mux itself did not stay: after the tree step of run 024 it
+# stood at (1174, 1808), 1 mm west of the box, and this step does not show what moved it.
 set block [ord::get_db_block]
 set port_x {}
 foreach bterm [$block getBTerms] {
@@ -44,18 +47,18 @@ foreach bterm [$block getBTerms] {
 set port_insts {}
 set port_area 0.0
 foreach inst [$block getInsts] {
-    if {![regexp {^u_reg_(port|reset_sync|clock_mux)/} [$inst getName]]} continue
+    if {![regexp {^u_reg_(clock_mux|reset_sync)/|^u_reg_port/(reg_ack|request|released_q|u_ack_sync)} [$inst getName]]} continue
     lappend port_insts $inst
     set master [$inst getMaster]
     set port_area [expr {$port_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set port_rows 10
-set port_width [expr {int($port_area * 3.0 / ($port_rows * $row_height))}]
+set port_rows 4
+set port_width [expr {int($port_area * 5.0 / ($port_rows * $row_height))}]
 set port_center [expr {([tcl::mathfunc::min {*}$port_x] + [tcl::mathfunc::max {*}$port_x]) / 2}]
 set port_left [expr {max([$core xMin], min([$core xMax] - $port_width, $port_center - $port_width / 2))}]
-set port_top [expr {[$core yMax] - 2 * $row_height}]
+set port_top [expr {[$core yMax] - 4 * $row_height}]
 set columns [expr {int(ceil(double([llength $port_insts]) / $port_rows))}]
 set index 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $port_insts] {
@@ -65,9 +68,30 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     incr index
 }
 detailed_placement
-utl::info FLW 965 [format "Register port: %d cells moved to %.0f x %.0f um at (%.0f, %.0f)" [llength $port_insts] \
+utl::info FLW 965 [format "Register port clock: %d cells moved to %.0f x %.0f um at (%.0f, %.0f)" [llength $port_insts] \
     [ord::dbu_to_microns $port_width] [ord::dbu_to_microns [expr {$port_rows * $row_height}]] \
     [ord::dbu_to_microns $port_left] [ord::dbu_to_microns [expr {$port_top - ($port_rows - 1) * $row_height}]]]
+
+# CORRELATOR CLOCK MUX
+# The trunks of 21 groups left the mux's spot in the 60 um gap between two SRAM columns, where the
+# SRAMs block met3, and global routing ended with 148 to 204 overflows on met3 and met4 (run 024).
+# The mux is set into the integrator row above, which runs open across the die. As with the
+# register clock's mux, it did not stay: after the tree step it stood in the gap at (1657, 1063)
+# again. Global routing converged once the trunks to the groups south of the SRAM rows ran down the
+# gap first and each group's first stage stood 120 um out on its own path (clock_balance.tcl).
+set bank_a_top 0
+set bank_b_bottom [$core yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} continue
+    if {[string match u_sram_a* [$inst getName]]} { set bank_a_top [expr {max($bank_a_top, [[$inst getBBox] yMax])}] }
+    if {[string match u_sram_b* [$inst getName]]} { set bank_b_bottom [expr {min($bank_b_bottom, [[$inst getBBox] yMin])}] }
+}
+set corr_mux [$block findInst u_corr_clock_mux/u_cell]
+lassign [$corr_mux getLocation] mux_x mux_y
+set mux_y [expr {($bank_a_top + $bank_b_bottom) / 2}]
+$corr_mux setLocation $mux_x $mux_y
+utl::info FLW 967 [format "Correlator clock mux moved to (%.0f, %.0f), in the integrator row." \
+    [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]]
 
 # FREE-RUNNING REGISTER GROUPS
 # One tree over the correlator clock's 1,082 free-running registers, from the integrators to the
@@ -75,7 +99,9 @@ utl::info FLW 965 [format "Register port: %d cells moved to %.0f x %.0f um at (%
 # registers missed the port skew limit by 0.38 ns. Each module's registers now get a group buffer
 # at their centre, whose net the tree builder takes as a root of its own, and the tree step gives
 # each group buffer a trunk and delay stages like a clock gate's. An integrator goes with its bank
-# select, the capture bus by stage, and groups of fewer than 16 registers join one group.
+# select, the capture bus by stage, and groups of fewer than 16 registers join one group. The group
+# buffer is a buf_16: the tree builder skips a net that a cell of its own buffer list drives or
+# loads (CTS-0105), and with clkbuf_16 it left each group on one net of up to 225 registers.
 proc group_key {name} {
     if {[regexp {^u_(integ|bank_select)(\d+)/} $name -> kind index]} { return integ$index }
     if {[regexp {^u_capture_bus/cap_stage1} $name]} { return capture_stage1 }
@@ -109,7 +135,7 @@ dict for {key iterms} $free_groups {
         set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $iterms]}]
     }
     set names [lmap iterm $iterms { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-    insert_buffer -net [$corr_net getName] -load_pins $names -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+    insert_buffer -net [$corr_net getName] -load_pins $names -buffer_cell sky130_fd_sc_hd__buf_16 \
         -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
         -buffer_name clk_corr_group_$key -net_name clk_corr_group_${key}_net
     utl::info FLW 966 [format "clk_corr group %s: %d registers at (%.0f, %.0f)" $key [llength $iterms] \
