@@ -22,3 +22,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 021,motril_acs,6_final,-0.31,-,-0.72,0,0,428440,81f4e06,clock trunks and repair in every mode; clocks on met3 (met2 left 54 overflow); sign-off could not read the netlist (nets named like cells)
 022,motril_acs,6_final eco,-0.38,-,-0.44,0,0,431695,bdfc75c,first ECO: functional mode closed; test-mode hold and recovery open; insertion 7.30 ns flat at ss; 5 antenna nets
 023,motril_acs,6_final eco,-0.24,-,-0.16,0,0,436876,31813d2,ECO with the kit extraction: hold met at ss in every mode; recovery -0.24; 1 antenna net; insertion 7.26 ns flat at ss; frozen passes
+024,motril_acs,6_final eco,0.212,-,-0.755,0,0,440075,3dfaf78,correlator clock in groups with trunks; register port clock by its pins; recovery met; global route converged on the sixth tree step; ECO clock pin buffers left hold and port skew open; insertion 6.44 ns flat at ss

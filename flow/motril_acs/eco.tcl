@@ -31,6 +31,25 @@ global_route -start_incremental
 # it, a group of at most 12 to each.
 source $::env(FLOW_SCRIPTS_DIR)/common/fanout_tree.tcl
 source $::env(FLOW_SCRIPTS_DIR)/motril_acs/clock_balance.tcl
+# Groups of at most 12 pins within 150 um (half perimeter), so that each buffer sits by its pins:
+# split by count alone, one group of the spread capture registers put 409 fF and 1.47 ns of slew on
+# its clock pins and clocked a port register 2.1 ns late (run 024).
+proc eco_split_near {iterms limit extent_um} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [fanout_center [list $iterm]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set extent [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {[llength $iterms] <= $limit && ($extent <= $extent_um || [llength $iterms] == 1)} { return [list $iterms] }
+    set groups {}
+    foreach half [fanout_split $iterms [expr {max(1, [llength $iterms] / 2)}]] {
+        lappend groups {*}[eco_split_near $half $limit $extent_um]
+    }
+    return $groups
+}
 set slow_pins [dict create]
 foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
@@ -60,7 +79,7 @@ dict for {net_name iterms} $slow_pins {
         }
         continue
     }
-    foreach group [fanout_split $iterms 12] {
+    foreach group [eco_split_near $iterms 12 150.0] {
         lassign [fanout_center $group] x y
         insert_buffer -net $net_name -load_pins [lmap iterm $group { balance_pin_name $iterm }] \
             -buffer_cell sky130_fd_sc_hd__clkbuf_8 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
