@@ -138,22 +138,27 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
        top's registers, so their own 1.9 ns came on top.
      - high
      - Tap buffers on trunks of their own from the clock mux for each group of clock gates and
-       each partition pin, and delay stages to the latest group's mean (plan, Clock tree).
-     - Flat insertion check (``make clock-insertion``) on the ECO layout: 7.26 ns at ss (limit 6.0) and 2.55 ns at ff on run 023, worse than run 018. Open, see the pending list.
+       each partition pin, a group buffer and trunk for each module's free-running registers,
+       delay stages beside each group's first trunk stage, and the tree builder's dead branches
+       removed from the mux (plan, Clock tree; run 024).
+     - Flat insertion check (``make clock-insertion``) on the ECO layout: 6.02 ns at ss (limit 6.0) and 2.21 ns at ff on run 025, at two registers behind ECO clock-pin buffers (7.26 ns on run 023). Open, see the pending list.
    * - C-2
      - The clock nets routed on met2 to met5 with default rules across a 2.9 mm die, and one
        trunk stage took 1.25 ns at ss on met2.
      - medium
      - Clocks on met3 to met5 with default rules. With met2 open, global routing left 54 overflow
-       (run 021).
-     - Sign-off's clocks check on the ECO layout: run 023 fails port skew (clk_corr 0.88 ns, test modes 2.58 ns) and clock-pin slew (78 pins, 828 ps at tt). Open.
+       (run 021). With 21 trunks, those to the groups south of the SRAM rows run down the mux's
+       column gap first (run 024, no overflow).
+     - Sign-off's clocks check on the ECO layout: on run 025 clock-pin slew at tt passes; port skew misses (clk_corr 0.65 ns, test modes 1.77 ns). Open.
    * - C-3
      - Port registers 0.71 ns from their mean in clk_corr (limit 0.5), 2.2 ns in clk_reg and 2.0 ns
        in the test modes (limit 1.5), and 151 clock pins over 150 ps at tt.
      - high
-     - The balancing of C-1. The ECO gives the 151 registers that the tree builder hung on its
-       trunk nets a clock buffer of their own, 21 buffers in all.
-     - Sign-off's clocks check on the ECO layout: run 023 fails port skew (clk_corr 0.88 ns, test modes 2.58 ns) and clock-pin slew (78 pins, 828 ps at tt). Open.
+     - The balancing of C-1. The register port's handshake registers and reset synchronizer move
+       under the ``reg_*`` pins. The ECO gives slow clock pins a clock buffer for each group of at
+       most 12 within 150 um (run 025; by count alone, run 024 put 1.47 ns of slew on a port
+       register).
+     - Sign-off's clocks check on the ECO layout: run 025 passes clock-pin slew at tt and misses port skew (clk_corr 0.65 ns at the scan lockup latch, test modes 1.77 ns at ``reg_rdata``). Open.
    * - C-4
      - The clk_reg tree's gated branch stood 2 ns behind its free registers, and three delay
        buffers after its mux moved the whole tree.
@@ -161,7 +166,7 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - The clk_reg tree is balanced as C-1, with its free registers as a group. In the test modes
        delay goes on the earlier mux's scan input only: the ECO measured the clk_reg tree 2.06 ns
        early on extracted wires and added three stages (-0.16 ns after).
-     - Sign-off's port skew in shift and capture mode: 2.58 ns on run 023 (limit 1.5), the ``reg_rdata`` registers late. Open.
+     - Sign-off's port skew in shift and capture mode: 1.77 ns on run 025 (2.58 ns on run 023; limit 1.5), the ``reg_rdata`` registers, which placement spread to the south band. Open.
    * - T-1
      - In shift mode ``scan_en`` reached the capture's falling-edge flops 7.11 ns late through a
        chain of repair buffers from the north edge.
@@ -175,42 +180,42 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - high
      - One layout constraint set times the functional clocks and ``clk_scan`` together, from the
        tree step on and in the ECO. Every inserted buffer is connected by ``global_connect``.
-     - Sign-off's hold in every mode and its grid check: on run 023 hold is met at ss in every mode; at ff shift and capture miss by 0.16 ns (``access_rdata`` into ``reg_rdata``) and one functional path by 0.004 ns. Grid check passed. Open.
+     - Sign-off's hold in every mode and its grid check: hold met in every mode at ss, tt and ff on run 025. Grid check passed. Closed.
    * - T-3
      - Recovery from ``corr_rst_n`` to the capture registers missed by 0.24 ns in capture mode.
      - medium
      - Repair sees the test modes' reset timing. The functional bound on the reset ports is taken
        out of the repair session, where it had turned the 20 ns test budget into a -21 ns miss.
-     - Sign-off's capture-mode recovery: -0.24 ns on run 023 (9 endpoints). Open.
+     - Sign-off's capture-mode recovery: met on runs 024 and 025 (-0.24 ns on run 023), with the capture registers on a group of their own. Closed.
    * - E-1
      - 44 pins over the 1.5 ns slew limit at ss, ``reg_clk`` with no input buffer, ``scan_en``
        meeting logic unbuffered.
      - medium
      - Input buffers on ``reg_clk`` and ``scan_en``. The ECO repairs slew and capacitance from
        extracted wires, antenna diodes included.
-     - Sign-off's electrical check: 74 pins over at ss on run 023, 5.57 ns worst on two long nets of the correction unit whose wires the ECO did not route again. Open.
+     - Sign-off's electrical check: the ECO splits long routes halfway (19 on run 025); 32 pins over at ss remain, 2.71 ns worst at the ``reg_rdata[4]`` port, and 7 hold buffers over their capacitance limit. Open.
    * - P-1
      - The IR figures fed VDD over all 78 met5 pins along their length.
      - medium
      - Sign-off feeds VDD and VSS at the met5 strap ends on the west and east edges and VDDA and
        VSSA at their own pins (``scripts/power_sources.py``).
-     - Sign-off's IR check: 0.55% on VDD, 0.52% on VSS and under 0.01% on VDDA on run 023, with the partition's 0.008%.
+     - Sign-off's IR check: 0.56% on VDD, 0.52% on VSS and under 0.01% on VDDA on run 025, with the partition's 0.008%.
    * - L-1
      - ``levels`` read a partition report older than the last RTL change.
      - low
      - ``make signoff`` signs the partition off before the top.
-     - Sign-off's levels check on the ECO layout: passed on runs 021 to 023.
+     - Sign-off's levels check on the ECO layout: passed on runs 021 to 025 and in the release run.
    * - F-1
      - Flat timing failed in shift and capture mode.
      - high
      - C-1 to T-3.
-     - ``make flat-timing`` on the ECO layout: on run 023 the functional mode misses at 6 of 768 SRAM catch registers (0.603 ns at ss) and one hold path (-0.004 ns at ff); shift and capture miss recovery by 0.30 ns at ss and hold by 0.16 ns at ff. Open.
+     - ``make flat-timing`` on the ECO layout: on run 025 setup, hold and recovery are met in every mode at ss and ff and the SRAM catch is 0.413 ns; the partition clock pins stand 0.188 ns apart at ff (limit 0.1). Open.
    * - F-2
      - The last violations were fixed by rerunning the flow.
      - medium
      - ``make top-eco``: repair from extracted wires, incremental routing of the touched nets, the
        flow's final report and GDS. Sign-off holds it to the flow's layout with its frozen check.
-     - Runs 022 and 023 and their sign-off; the frozen check reports no change of ports, logic, pins or outline. One antenna net is left (run 023).
+     - Runs 022 to 025 and their sign-off; the frozen check reports no change of ports, logic, pins or outline. No antenna violation is left (runs 024 and 025).
    * - M-1
      - The mutant ``u_part1.unloading`` never reset survived the top's bench.
      - low

@@ -123,9 +123,9 @@ Clocks
 
 The chip drives ``adc_clk`` with the 80 MHz sampling reference. The SDC defines ``clk_corr`` at
 that pin, and it reaches the core through the digitizer's ``clk_ref`` to ``clk_out`` arc (0.45 ns
-at ss and 0.25 ns at ff in the digitizer's views) and the clock mux. From the mux, the register
-tree and a trunk of clock buffers for each partition clock pin and each group of clock gates
-branch out, and clocks route on met3 to met5. ``clk_reg`` is asynchronous to ``clk_corr``, and the register port is the only data
+at ss and 0.25 ns at ff in the digitizer's views) and the clock mux. From the mux, a trunk of
+clock buffers branches out to each partition clock pin, each group of clock gates and each
+module's group of free-running registers, and clocks route on met3 to met5. ``clk_reg`` is asynchronous to ``clk_corr``, and the register port is the only data
 crossing between them. While ``test_mode`` is high both muxes pass ``scan_clk``, so ``clk_scan``
 drives both trees.
 
@@ -141,20 +141,20 @@ limited to 6.0 ns, and the four partition clock pins are held within 0.1 ns of e
      - Limit
      - Run
    * - Insertion delay from ``clk_out``, longest
-     - 7.26 ns
-     - 2.55 ns
+     - 6.02 ns
+     - 2.21 ns
      - 6.0 ns
-     - 023
+     - 025
    * - Insertion delay from ``clk_out``, shortest
-     - 5.79 ns
-     - 2.08 ns
+     - 4.37 ns
+     - 1.63 ns
      -
-     - 023
+     - 025
    * - Spread of the partition clock pins
      -
-     - 0.041 ns
+     - 0.188 ns
      - 0.1 ns at ff
-     - 023
+     - 025
    * - Partition's internal tree, from its Liberty
      - 1.87 ns
      - 0.73 ns
@@ -313,7 +313,7 @@ Test
 Full scan runs with ``test_mode`` high for the whole test, ``scan_clk`` at 20 MHz and ``reg_clk``
 held low.
 
-.. list-table:: Scan chains (run 018; the same lengths shift in run 023)
+.. list-table:: Scan chains (run 018; the same lengths shift in run 025)
    :header-rows: 1
 
    * - Chain
@@ -376,11 +376,11 @@ Static IR drop is limited to 1% inside a partition and 2% at the top, so that th
 within 3%, and ``VDDA`` to 2%. The analysis takes 4 mA for each SRAM (7.2 mW) and 15 mA for the
 digitizer (27 mW).
 
-With the feed points above, sign-off measured 0.55% on ``VDD``, 0.52% on ``VSS`` and under 0.01%
-on ``VDDA`` at the top in run 023, and run 017 measured 0.008% in the partition, 0.56% together
+With the feed points above, sign-off measured 0.56% on ``VDD``, 0.52% on ``VSS`` and under 0.01%
+on ``VDDA`` at the top in run 025, and run 017 measured 0.008% in the partition, 0.57% together
 against 3%.
 
-Sign-off in run 023 gave 219.4 mW at tt, 191.5 mW of it the macros' stated figures.
+Sign-off in run 025 gave 220.2 mW at tt, 191.5 mW of it the macros' stated figures.
 
 SRAM timing views
 -----------------
@@ -395,13 +395,13 @@ top's Liberty model.
 The SRAM gives no Liberty arc for the moment its read data drops, so the flat timing script checks
 that each register catching read data is clocked at most 0.5 ns after its SRAM.
 
-In run 023 the worst catch register is 0.603 ns after its SRAM at ss (six of 768 over the 0.5 ns
-bound, an open miss) and 0.195 ns at ff. Run 018 had 0.244 ns at ss.
+In run 025 the worst catch register is 0.413 ns after its SRAM at ss and 0.126 ns at ff. Run 023
+had 0.603 ns at ss (six of 768 over the bound).
 
 Open limits
 -----------
 
-Each row of ``signoff/pending`` is an open miss of the block. The figures are from run 023, the
+Each row of ``signoff/pending`` is an open miss of the block. The figures are from run 025, the
 top after its ECO.
 
 .. list-table::
@@ -410,41 +410,31 @@ top after its ECO.
    * - Key
      - Figure
      - Limit
-   * - ``motril_acs:slack``
-     - In shift and capture mode, recovery from ``corr_rst_n`` to the digitizer capture's
-       falling-edge registers misses by 0.24 ns at ss, and hold from ``access_rdata`` into
-       ``reg_rdata`` by 0.16 ns at ff. One functional hold path misses by 0.004 ns at ff.
-     - 0 ns
    * - ``motril_acs:clocks``
-     - At ss the capture registers stand 0.88 ns after the ``clk_corr`` mean, and the
-       ``reg_rdata`` registers 2.58 ns after the test-mode mean. 78 clock pins have over 150 ps of
-       slew at tt, 828 ps at worst on the ``reg_rdata`` registers.
-     - 0.5 ns (``clk_corr``), 1.5 ns (others), 150 ps
+     - At ss the scan lockup latch stands 0.65 ns after the ``clk_corr`` mean, behind a clock
+       buffer of the ECO that it has alone, and in the test modes the ``reg_rdata`` registers
+       stand up to 1.77 ns after the mean.
+     - 0.5 ns (``clk_corr``), 1.5 ns (others)
    * - ``motril_acs:electrical``
-     - 74 pins are over the slew limit at ss, 5.57 ns at worst on two long nets of the
-       correction unit.
-     - 1.5 ns
-   * - ``motril_acs:antenna``
-     - One net of the ECO breaks the met1 ratio (1,009 against 400).
-     - the kit's ratios
-   * - ``motril_acs:record``
-     - The main figures moved and were not recorded again.
-     - within 2%
+     - 32 pins are over the slew limit at ss, 2.71 ns at worst at the ``reg_rdata[4]`` port, and 7
+       hold buffers over their capacitance limit (129 fF against 101 fF).
+     - 1.5 ns, Liberty
    * - ``clock_insertion``
-     - 7.26 ns at ss and 2.55 ns at ff, flat.
+     - 6.02 ns at ss and 2.21 ns at ff, flat.
      - 6.0 ns
    * - ``flat_timing``
-     - Six SRAM catch registers are up to 0.603 ns after their SRAM at ss. In shift and capture
-       mode recovery misses by 0.30 ns at ss and hold by 0.16 ns at ff.
-     - 0 ns, 0.5 ns
+     - The four partition clock pins stand 0.188 ns apart at ff.
+     - 0.1 ns
 
-Functional timing met at ss and ff in run 023, apart from one hold path at ff (-0.004 ns). The
-``scan_en`` budget of the shift SDC holds: shift-mode setup met in runs 022 and 023.
+Setup, hold and recovery are met in all three modes at ss, tt and ff in run 025, by sign-off and
+by flat timing, so the port budgets of every mode hold. The output slew at the ``reg_rdata`` ports
+is the one electrical figure an integrator sees at the pins.
 
 What was run
 ------------
 
-These notes take their figures from runs 017 and 018: the run records, the flat timing, insertion
-and scan shift reports that ``make own-checks`` wrote for run 018, and the top's LEF that
-``make handoff`` wrote from the run 018 database. Nothing was rebuilt for them. No recorded run has
-yet signed off the top with the edge feed points.
+These notes take the partition's figures from run 017 and the release run, and the top's from run
+025: its sign-off report and the flat timing, insertion and scan shift reports that
+``make own-checks`` wrote for it. The hand-off views listed in the release notes were written by
+``make handoff`` in the release run (commit 3dfaf78, the layout of run 024). No run has signed off
+the top.

@@ -385,17 +385,34 @@ Clock tree
 ----------
 
 The correlator tree starts at the digitizer's ``clk_out`` and passes the clock mux. The tree
-builder makes the register tree below the mux and one tree behind each clock gate. It balances
-each of them alone, so a gate sits at the depth of the registers and its own registers come one
-gate and one tree later, about 2 ns at ss (run 018). After the tree is built, each group of clock
-gates (the 32 Van Vleck entries together, the frame counters, the table and the unit gate of the
-correction unit, the register access gate) and each partition's clock pin get a tap buffer at
-their centre, fed by a trunk of their own from the mux: clock buffers at most 600 um apart on the
-straight path. The register tree's nets stay as built. Every group, the register tree included,
-then gets delay stages at the mux until its registers meet the latest group's mean. For a
-partition, the registers' mean is its clock pin plus the latency of its own tree from its view.
+builder balances each net it is given on its own, so behind a clock gate the registers come one
+gate and one tree later than the free-running ones, about 2 ns at ss (run 018), and one register
+tree over the whole die spread 1.3 ns after routing (run 023). The tree step therefore builds the
+correlator clock from groups, each balanced to the same latency at its registers:
+
+* Each module's free-running registers (each integrator with its bank select, the frame control,
+  the two capture bus stages, the digitizer capture, and the few others together) get a group
+  buffer at their centre before the tree is built, and the tree builder makes one tree below each.
+* Each group of clock gates (the 32 Van Vleck entries together, the frame counters, the table and
+  the unit gate of the correction unit, the register access gate) gets a tap buffer at its centre
+  after the tree is built, and each partition clock pin one of its own.
+* Every group buffer and tap is fed by a trunk of its own from the mux: clock buffers at most
+  600 um apart on the straight path, the first 120 um out from the mux. Groups south of the SRAM
+  rows are reached down the mux's column gap first, the others along their row first.
+* Every group then gets delay stages beside its first trunk buffer until its registers meet the
+  latest group's mean. For a partition, the registers' mean is its clock pin plus the latency of
+  its own tree from its view.
+* The tree builder's buffers that drove only gates, group buffers and partition pins are removed
+  with the dummy loads it hung on them. In run 023 one such branch put 1.4 mm of wire on the mux.
+
 The ``clk_reg`` tree is balanced the same way, with its eight free-running registers as a group
-of their own.
+of their own. The register port's handshake registers and the ``clk_reg`` reset synchronizer are
+moved under the ``reg_*`` pins before the tree is built. The step also moves both clock muxes, the
+register clock's under its pins and the correlator's out of its SRAM column gap into the integrator
+row, but in run 024 both stood elsewhere after the tree step (the correlator's back in the gap), and
+what moves them is not found. Moving the holding and read data registers as well overflowed global
+routing under the pins (run 024), so they stay by their data, and the ``reg_rdata`` registers that
+placement spread to the south band set the test-mode port skew (1.77 ns in run 025).
 
 Insertion delay from ``clk_out`` to every flop, the partitions' own trees included, is limited to
 6.0 ns at ss. We plan the split below. The four partition clock pins are held within 0.1 ns of
@@ -407,20 +424,26 @@ each other at ff (case R10).
    * - Stage at ss, from ``clk_out``
      - Plan
      - Run 023 (flat)
+     - Run 025 (flat)
    * - to the mux output
      - 1.0 ns
      - 1.43 ns
+     - 0.70 ns
    * - to the partitions' registers (1.9 ns of it inside a partition)
      - 4.9 ns
      - 6.16 to 6.57 ns
+     - 4.71 to 5.48 ns
    * - to every register, the top's included
      - 4.9 ns, at most 6.0 ns
      - 5.79 to 7.26 ns
+     - 4.37 to 6.02 ns
 
-Run 023 misses the limit. The mux drives the 15 trunk heads and delay stages (520 fF, 1.43 ns),
-the register tree's delay stage is a clkbuf_2 on a long wire (1.41 ns), and every group was
-delayed to the latest one. A root buffer after the mux and delay stages of clock buffers next to
-the trunk heads are the planned fix.
+Run 025 misses the limit by 0.02 ns at two access registers that the ECO gave a clock buffer each
+for their slow clock pins, 0.5 ns after their neighbours; every other register is at 5.58 ns or
+less. The groups meet within 0.6 ns of each other at ss, and the delay stages are clock buffers
+beside each group's first trunk stage. The four partition pins stand 0.188 ns apart at ff, over
+the 0.1 ns of case R10: the trunks are balanced at ss, where their lengths (620 to 1,730 um) weigh
+differently from ff.
 
 Clock nets route on met3 to met5 with the default width and spacing. On met2, whose resistance is
 5.7 times met3's, one of run 018's trunk stages drove 1.8 mm in 1.25 ns at ss. With clocks on met3
@@ -428,7 +451,10 @@ and up and the tree's double-spacing rule, global routing stalled at about 16,00
 the Van Vleck gates (run 015). With default rules and the 32 gates on one tap buffer it converged
 with no overflow (run 021), where met2 for clocks left 54. The default rules serve by the clock
 figures of sign-off: clock-pin slew at tt, port skew at ss and ff, and insertion at ss and ff
-(see the results in the README). No crosstalk analysis is run, since no tool here has one.
+(see the results in the README). With 21 trunks leaving the mux in its SRAM column gap, where only
+met4 runs upright for clocks, global routing overflowed on met3 and met4 until the trunks to the
+groups south of the SRAM rows ran down the gap first and each group's first stage stood 120 um out
+on its own path (run 024, no overflow). No crosstalk analysis is run, since no tool here has one.
 
 Power
 -----

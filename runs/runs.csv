@@ -23,3 +23,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 022,motril_acs,6_final eco,-0.38,-,-0.44,0,0,431695,bdfc75c,first ECO: functional mode closed; test-mode hold and recovery open; insertion 7.30 ns flat at ss; 5 antenna nets
 023,motril_acs,6_final eco,-0.24,-,-0.16,0,0,436876,31813d2,ECO with the kit extraction: hold met at ss in every mode; recovery -0.24; 1 antenna net; insertion 7.26 ns flat at ss; frozen passes
 024,motril_acs,6_final eco,0.212,-,-0.755,0,0,440075,3dfaf78,correlator clock in groups with trunks; register port clock by its pins; recovery met; global route converged on the sixth tree step; ECO clock pin buffers left hold and port skew open; insertion 6.44 ns flat at ss
+025,motril_acs,6_final eco,0.218,-,0.036,0,0,440764,8c531fb,ECO clock-pin buffers grouped within 150 um: setup hold and recovery met in every mode and corner; clock-pin slew met; port skew 0.65/1.77 ns; 32 slew pins; insertion 6.02 ns flat at ss; partition pins 0.188 ns at ff
