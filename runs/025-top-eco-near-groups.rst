@@ -69,3 +69,8 @@ What stays open, and why:
 Equivalence, rtl, structure, crossings, frozen (0 changes of ports, logic, pins and outline; 443
 cells added, 5 resized, 4 moved), gate simulation, IR (VDD 0.56%), power (220.2 mW), DRC, LVS, grid
 and routing passed. Own checks: capture bus, scan shift, four-state and utilization pass.
+
+``make flat-reports`` on this layout (excerpt in ``025-flat-reports.txt``): setup, recovery,
+removal, hold and the output checks met with no violating endpoint in every mode at ss and ff;
+the partition clock pins spread 0.188 ns at ff (0.479 ns at ss), and insertion is 6.02 ns at ss
+and 2.21 ns at ff.
