@@ -409,8 +409,10 @@ The ``clk_reg`` tree is balanced the same way, with its eight free-running regis
 of their own. The register port's handshake registers and the ``clk_reg`` reset synchronizer are
 moved under the ``reg_*`` pins before the tree is built. The step also moves both clock muxes, the
 register clock's under its pins and the correlator's out of its SRAM column gap into the integrator
-row, but in run 024 both stood elsewhere after the tree step (the correlator's back in the gap), and
-what moves them is not found. Moving the holding and read data registers as well overflowed global
+row, but the tree builder's own command moved both again (the correlator's back into the gap): a
+probe on run 024's placement read the muxes' places just before and just after
+``clock_tree_synthesis``. The tool's clock-gater move, which puts a gater at the centre of the net
+it drives, is the likely cause; setting the muxes back after the tree is built is untried. Moving the holding and read data registers as well overflowed global
 routing under the pins (run 024), so they stay by their data, and the ``reg_rdata`` registers that
 placement spread to the south band set the test-mode port skew (1.77 ns in run 025).
 

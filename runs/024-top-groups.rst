@@ -26,7 +26,9 @@ Global routing took six tree steps to converge (total overflow of the final repo
 The overflows of the last three were on met3 and met4 only, which alone carry clocks: 21 trunks
 left the mux in the 60 um gap between two SRAM columns, where the SRAMs block met3. The tree step
 also sets the mux into the integrator row above the gap, but after the tree step the mux stood in
-the gap again, and the register clock's mux 1 mm west of its box; what moves them is not found.
+the gap again, and the register clock's mux 1 mm west of its box. A later probe on the same
+placement read both muxes' places just before and just after ``clock_tree_synthesis``: the command
+itself moves them.
 
 The ECO (``make top-eco``) then split 19 long routes (3.09 ns worst), found 335 hold endpoints
 and 13 setup endpoints, routed 768 nets again, and ended with no antenna violation after three

@@ -35,8 +35,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # missed the port skew and clock slew limits (runs 021 to 023). They move to a box under the pins,
 # spread at a fifth of its area, and are legalized there. The holding and read data registers stay
 # by their data: moved too, their 73 nets from the east band overflowed global routing under the
-# pins (run 024, 248 overflows). The mux itself did not stay: after the tree step of run 024 it
-# stood at (1174, 1808), 1 mm west of the box, and this step does not show what moved it.
+# pins (run 024, 248 overflows). The mux itself did not stay: clock_tree_synthesis moved it to
+# (1174, 1810), 1 mm west of the box (a probe on run 024's placement read its place just before
+# and just after the call).
 set block [ord::get_db_block]
 set port_x {}
 foreach bterm [$block getBTerms] {
@@ -76,8 +77,8 @@ utl::info FLW 965 [format "Register port clock: %d cells moved to %.0f x %.0f um
 # The trunks of 21 groups left the mux's spot in the 60 um gap between two SRAM columns, where the
 # SRAMs block met3, and global routing ended with 148 to 204 overflows on met3 and met4 (run 024).
 # The mux is set into the integrator row above, which runs open across the die. As with the
-# register clock's mux, it did not stay: after the tree step it stood in the gap at (1657, 1063)
-# again. Global routing converged once the trunks to the groups south of the SRAM rows ran down the
+# register clock's mux, it did not stay: clock_tree_synthesis moved it back into the gap, to
+# (1657, 1064), as the same probe showed. Global routing converged once the trunks to the groups south of the SRAM rows ran down the
 # gap first and each group's first stage stood 120 um out on its own path (clock_balance.tcl).
 set bank_a_top 0
 set bank_b_bottom [$core yMax]
