@@ -162,7 +162,8 @@ top-final:
 	mkdir -p $(TOP_WORK)
 	$(call logged,$(TOP_ORFS) finish,$(TOP_WORK)/final.log)
 
-# ECO on the routed top, in a flow variant of its own: repair from extracted parasitics, incremental
+# ECO on the routed top, in a flow variant of its own: extraction of the start, the structure step
+# (moves and clock pins, routed and extracted again), repair from those parasitics with incremental
 # routing of the touched nets, then the flow's own final report and GDS.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/sky130hd/motril_acs/eco
 
@@ -174,6 +175,8 @@ top-eco:
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
 	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/motril_acs/eco_extract.tcl \
 	    RUN_LOG_NAME_STEM=eco_extract,$(TOP_WORK)/eco_extract.log)
+	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/motril_acs/eco_structure.tcl \
+	    RUN_LOG_NAME_STEM=eco_structure,$(TOP_WORK)/eco_structure.log)
 	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/motril_acs/eco.tcl RUN_LOG_NAME_STEM=eco,$(TOP_WORK)/eco.log)
 	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,$(TOP_WORK)/eco_final.log)
 

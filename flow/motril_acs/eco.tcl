@@ -1,15 +1,15 @@
-# ECO ON THE ROUTED TOP
-# Repairs what routing left: slew and capacitance on nets that detailed routing lengthened or gave
-# an antenna diode, and hold at both corners in every mode, from parasitics extracted in a session
-# of their own (eco_extract.tcl), which also renames nets. Extraction in this session left
-# non-orthogonal wires that stopped the router (DRT-1010, run 022). Cells that the repair does not
-# touch stay locked, and only the nets whose pins changed are routed again.
+# ECO ON THE ROUTED TOP, SECOND STEP: REPAIR
+# Repairs what routing and the structure step (eco_structure.tcl) left: slew and capacitance on
+# nets that detailed routing lengthened or gave an antenna diode, and hold at both corners in every
+# mode, from the parasitics extracted at the end of the structure step. (Extraction in this session
+# left non-orthogonal wires that stopped the router: DRT-1010, run 022.) Cells that the repair does
+# not touch stay locked, and only the nets whose pins changed are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_named.odb eco_start.sdc
+load_design eco_structure.odb eco_start.sdc
 set block [ord::get_db_block]
 set_thread_count $::env(NUM_CORES)
-read_spef -corner slow $::env(RESULTS_DIR)/eco_start_slow.spef
-read_spef -corner fast $::env(RESULTS_DIR)/eco_start_fast.spef
+read_spef -corner slow $::env(RESULTS_DIR)/eco_structure_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/eco_structure_fast.spef
 set ::clock_tree_built 1
 report_worst_slack -max
 report_worst_slack -min
@@ -23,90 +23,19 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# CLOCK PIN SLEW
-# The tree builder hung some registers straight on its trunk nets, which reach a millimetre and
-# drive up to 16 buffers, so their clock pins saw up to 522 ps of slew at tt (run 021). Each such
-# pin moves to the output of the nearest buffer that the same trunk net drives, so it gets a leaf's
-# slew and a leaf's latency. A pin whose net drives no buffer gets a clock buffer of its own near
-# it, a group of at most 12 to each.
+# CLOCK PINS
+# The structure step (eco_structure.tcl) gave slow clock pins a leaf; any pin still slow on the
+# new extraction gets the same treatment here, and the nets it leaves and joins are routed again.
 source $::env(FLOW_SCRIPTS_DIR)/common/fanout_tree.tcl
 source $::env(FLOW_SCRIPTS_DIR)/motril_acs/clock_balance.tcl
-# Groups of at most 12 pins within 150 um (half perimeter), so that each buffer sits by its pins:
-# split by count alone, one group of the spread capture registers put 409 fF and 1.47 ns of slew on
-# its clock pins and clocked a port register 2.1 ns late (run 024).
-proc eco_split_near {iterms limit extent_um} {
-    set xs {}
-    set ys {}
-    foreach iterm $iterms {
-        lassign [fanout_center [list $iterm]] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set extent [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-    if {[llength $iterms] <= $limit && ($extent <= $extent_um || [llength $iterms] == 1)} { return [list $iterms] }
-    set groups {}
-    foreach half [fanout_split $iterms [expr {max(1, [llength $iterms] / 2)}]] {
-        lappend groups {*}[eco_split_near $half $limit $extent_um]
-    }
-    return $groups
-}
-set slow_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} continue
-    set vertex [lindex [$pin vertices] 0]
-    if {max([$vertex slew rise max], [$vertex slew fall max]) < 0.25e-9} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    dict lappend slow_pins [[$iterm getNet] getName] $iterm
-}
-set moved 0
-set pin_buffers 0
-dict for {net_name iterms} $slow_pins {
-    set net [$block findNet $net_name]
-    set leaves {}
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal] || ![balance_is_buffer [[$load getInst] getMaster]]} continue
-        set output [[$load getInst] findITerm X]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend leaves [list [$output getNet] [balance_location $load]] }
-    }
-    if {[llength $leaves]} {
-        foreach iterm $iterms {
-            set location [balance_location $iterm]
-            set best [lindex [lsort -real -index 1 [lmap leaf $leaves { list [lindex $leaf 0] [balance_distance [lindex $leaf 1] $location] }]] 0 0]
-            $iterm disconnect
-            $iterm connect $best
-            incr moved
-        }
-        continue
-    }
-    foreach group [eco_split_near $iterms 12 150.0] {
-        lassign [fanout_center $group] x y
-        insert_buffer -net $net_name -load_pins [lmap iterm $group { balance_pin_name $iterm }] \
-            -buffer_cell sky130_fd_sc_hd__clkbuf_8 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name clock_pin_buffer -net_name clock_pin_net
-        incr pin_buffers
-    }
-}
-utl::info FLW 1003 "Clock pins with slow slew: $moved moved to a leaf, $pin_buffers buffers for the rest."
-
-# SCAN CLOCK MEETING POINT
-# The trees are measured from scan_clk again on the extracted wires, and the earlier one gets delay
-# on its mux's scan input, as in the tree step.
-set corr_flops [lmap iterm [balance_free_flops [[[$block findInst u_corr_clock_mux/u_cell] findITerm X] getNet]] { balance_pin_name $iterm }]
-set reg_flops [lmap iterm [balance_free_flops [[[$block findInst u_reg_clock_mux/u_cell] findITerm X] getNet]] { balance_pin_name $iterm }]
+source $::env(FLOW_SCRIPTS_DIR)/motril_acs/eco_clock_pins.tcl
 sta::worst_slack_cmd max
-set apart [expr {[balance_mean $corr_flops clk_scan] - [balance_mean $reg_flops clk_scan]}]
-utl::info FLW 1004 [format "Test modes: clk_reg tree %+.3f ns from the clk_corr tree" [expr {-$apart}]]
-for {set stage 0} {$stage < 4 && abs($apart) > 0.3} {incr stage} {
-    set mux [expr {$apart > 0 ? "u_reg_clock_mux/u_cell" : "u_corr_clock_mux/u_cell"}]
-    set cell [expr {abs($apart) > 0.6 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_2"}]
-    lassign [balance_location [[$block findInst $mux] findITerm A1]] x y
-    insert_buffer -net [[[$block findInst $mux] findITerm A1] getNet] -load_pins [list $mux/A1] -buffer_cell $cell \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name scan_delay -net_name scan_delay_net
-    sta::worst_slack_cmd max
-    set apart [expr {[balance_mean $corr_flops clk_scan] - [balance_mean $reg_flops clk_scan]}]
-    utl::info FLW 1004 [format "Test modes: clk_reg tree %+.3f ns from the clk_corr tree" [expr {-$apart}]]
-}
+set rewired {}
+set pins [eco_slow_clock_pins 0.25]
+foreach iterm $pins { lappend rewired [[$iterm getNet] getName] }
+lassign [eco_clock_pins $pins 200.0] to_leaf to_output pin_buffers
+foreach iterm $pins { lappend rewired [[$iterm getNet] getName] }
+utl::info FLW 1003 "Clock pins: [llength $pins] slow; $to_leaf to a near leaf, $to_output to a buffer output, $pin_buffers buffers for the rest."
 
 # LONG ROUTES
 # Repair sizes its buffers from the placement, so it missed two nets that detailed routing took on
@@ -152,6 +81,30 @@ utl::info FLW 1006 "Long routes split: $long_nets."
 # after hold repair, whose delay buffers drove up to 253 fF against 101 fF in shift mode (run 023).
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.15 -setup_margin 0.1 -repair_tns 100
+# A hold buffer is a delay cell of the weakest drive, placed by its driver, and the repair sees its
+# new output net without a wire. Seven of them drove loads up to 480 um away, 129 fF against their
+# 101 fF limit and 1.9 ns of slew at ss (run 025). Each new hold buffer with a load more than 80 um
+# away now drives a buf_4 beside it, which drives its loads.
+set hold_drives 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match hold* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set location [balance_location $inst]
+    set loads {}
+    set far 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend loads [balance_pin_name $iterm]
+        if {[balance_distance [balance_location $iterm] $location] > 0.080} { set far 1 }
+    }
+    if {!$far || [llength [[$output getNet] getBTerms]]} continue
+    insert_buffer -net [[$output getNet] getName] -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+        -buffer_name hold_drive -net_name hold_drive_net
+    incr hold_drives
+}
+utl::info FLW 1016 "Hold buffers with far loads: $hold_drives given a buf_4."
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 
@@ -181,6 +134,10 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         dict set touched [$net getName] $net
     }
+}
+foreach name $rewired {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
 }
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
