@@ -413,8 +413,24 @@ row, but the tree builder's own command moved both again (the correlator's back 
 probe on run 024's placement read the muxes' places just before and just after
 ``clock_tree_synthesis``. The tool's clock-gater move, which puts a gater at the centre of the net
 it drives, is the likely cause; setting the muxes back after the tree is built is untried. Moving the holding and read data registers as well overflowed global
-routing under the pins (run 024), so they stay by their data, and the ``reg_rdata`` registers that
-placement spread to the south band set the test-mode port skew (1.77 ns in run 025).
+routing under the pins (run 024), so placement leaves them by their data, and the ``reg_rdata``
+registers that it spread to the south band set the test-mode port skew (1.77 ns in run 025).
+
+The ECO on the routed top therefore begins with a structure step (``eco_structure.tcl``), which
+is routed and extracted before any repair:
+
+* Each read-data register more than 150 um from its ``reg_rdata`` pin moves under the pin with its
+  output buffer, and each holding register of ``reg_wdata``, ``reg_addr`` and ``reg_we`` with the
+  chain of single-load buffers between its pin and its D input. The antenna diodes of a net whose
+  cells all moved go beside its gate.
+* Every register clock pin with more than 0.25 ns of slew at ss, and every moved register's, takes
+  the nearest leaf of its own clock source (the mux for free-running registers, its gate for gated
+  ones; inverters end the search) within 200 um. The rest get a clock buffer by the pins, at most
+  12 pins within 150 um to each, fed from that nearest leaf. In run 025 such buffers were fed from
+  the pins' own far nets and added about 0.5 ns to the pins they took.
+* The four partition clock pins are measured at ff, and each pin more than 0.04 ns ahead of the
+  latest gets clkbuf_1 stages beside its tap.
+* The scan clock meeting point is measured again and mended as in the tree step.
 
 Insertion delay from ``clk_out`` to every flop, the partitions' own trees included, is limited to
 6.0 ns at ss. We plan the split below. The four partition clock pins are held within 0.1 ns of

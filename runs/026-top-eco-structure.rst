@@ -1,0 +1,53 @@
+026: the ECO's structure step
+==============================
+
+Run 025 missed port skew, slew and capacitance at the top, the insertion delay by 0.02 ns and the
+spread of the partition clock pins at ff. Each miss came from where a register or clock pin stood
+after routing: the register port's read-data and holding registers up to 1.8 mm from their pins,
+ECO clock-pin buffers fed from the pins' own far nets, hold buffers repaired without their new
+wires, and partition trunks balanced at ss only. Commit 29878f9 splits the ECO in two:
+
+* a structure step (``flow/motril_acs/eco_structure.tcl``), judged on the extraction of the routed
+  start, then routed and extracted again:
+
+  * the four partition clock pins balanced at ff by clkbuf_1 stages beside their taps;
+  * read-data registers (with their output buffers) and holding registers (with the single-load
+    buffers between pin and D input) moved under their pins, and the antenna diodes of their
+    moved nets beside their gates;
+  * slow clock pins, and the moved registers', to the nearest leaf of their own clock source
+    within 200 um, or to a clock buffer by the pins fed from that leaf;
+  * the scan clock meeting point measured again;
+
+* the repair step (``eco.tcl``) on the new parasitics, with a buf_4 behind each hold buffer whose
+  loads stand more than 80 um away.
+
+The dev run of this ECO on run 025's start was stopped in its first antenna round, since the
+release build of the same commit runs the same scripts from a clean checkout; run 026 is that
+release build (see ``release-1.1.txt``). Its structure and repair steps did not give the same
+figures as the stopped dev run (77 long routes against 78, 397 hold buffers against 436), since
+the dev start was run 025's extraction of an earlier flow build.
+
+Structure step (release build, ``eco_structure.log``)::
+
+    Partition clock pins at ff, round 0: u_part0/clk 1.451, u_part1/clk 1.380, u_part2/clk 1.342, u_part3/clk 1.517
+    Partition clock pins at ff, round 3: u_part0/clk 1.525, u_part1/clk 1.506, u_part2/clk 1.533, u_part3/clk 1.517
+    Read-data registers moved to their pins: 14.
+    Holding registers moved to their pins: 39.
+    Antenna diodes moved beside their gates: 574.
+    Clock pins: 175 slow or moved; 91 to a near leaf, 0 to a buffer output, 25 buffers for the rest.
+    Test modes: clk_reg tree +0.032 ns from the clk_corr tree
+    355 nets to route again.
+
+Detailed routing of the 355 nets took 17 minutes and ended with no violation. On the new
+extraction at ss, the ECO's own timing read (probe of the dev run's structure step, which gave
+the same structure figures): the ``clk_reg`` holding registers at 4.88 to 5.62 ns and the
+read-data registers at 4.64 to 5.17 ns (run 025: up to 6.09 ns), the scan lockup latch at 5.41 ns,
+and the latest top register at 5.84 ns.
+
+Repair step (release build, ``eco.log``): 18 clock pins still slow, all moved to a near leaf; 77
+long routes split; 365 hold endpoints mended with 397 hold buffers, 5 of them given a buf_4; 965
+nets routed again; antenna rounds found 110 and then 39 nets.
+
+The routing of the moved nets is heavy: each antenna round of the repair step took as long as
+its main routing (about 30 minutes a round on 8 threads), against a few minutes in run 025. The
+574 diodes that moved with their nets crowd the pins' corner of the north edge.
