@@ -149,7 +149,7 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - Clocks on met3 to met5 with default rules. With met2 open, global routing left 54 overflow
        (run 021). With 21 trunks, those to the groups south of the SRAM rows run down the mux's
        column gap first (run 024, no overflow).
-     - Sign-off's clocks check on the ECO layout: on run 025 clock-pin slew at tt passes; port skew misses (clk_corr 0.65 ns, test modes 1.77 ns). Open.
+     - Sign-off's clocks check on the ECO layout: on run 025 clock-pin slew at tt passes; port skew misses (clk_corr 0.65 ns, test modes 1.77 ns). On run 026 (clocks check only) the test modes pass (1.36 ns), clk_corr misses by 0.034 ns, and 29 clock pins are over 150 ps at tt. Open.
    * - C-3
      - Port registers 0.71 ns from their mean in clk_corr (limit 0.5), 2.2 ns in clk_reg and 2.0 ns
        in the test modes (limit 1.5), and 151 clock pins over 150 ps at tt.
@@ -157,8 +157,9 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - The balancing of C-1. The register port's handshake registers and reset synchronizer move
        under the ``reg_*`` pins. The ECO gives slow clock pins a clock buffer for each group of at
        most 12 within 150 um (run 025; by count alone, run 024 put 1.47 ns of slew on a port
-       register).
-     - Sign-off's clocks check on the ECO layout: run 025 passes clock-pin slew at tt and misses port skew (clk_corr 0.65 ns at the scan lockup latch, test modes 1.77 ns at ``reg_rdata``). Open.
+       register). Run 026's ECO moves the read-data and holding registers under their pins and
+       hangs slow clock pins on the nearest leaf of their own clock within 200 um.
+     - Sign-off's clocks check on the ECO layout: run 025 passes clock-pin slew at tt and misses port skew (clk_corr 0.65 ns at the scan lockup latch, test modes 1.77 ns at ``reg_rdata``). Run 026: test modes 1.36 ns (met), clk_corr 0.534 ns at ``u_capture/word_state[0]``, 29 pins over 150 ps at tt. Open.
    * - C-4
      - The clk_reg tree's gated branch stood 2 ns behind its free registers, and three delay
        buffers after its mux moved the whole tree.
@@ -166,7 +167,7 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - The clk_reg tree is balanced as C-1, with its free registers as a group. In the test modes
        delay goes on the earlier mux's scan input only: the ECO measured the clk_reg tree 2.06 ns
        early on extracted wires and added three stages (-0.16 ns after).
-     - Sign-off's port skew in shift and capture mode: 1.77 ns on run 025 (2.58 ns on run 023; limit 1.5), the ``reg_rdata`` registers, which placement spread to the south band. Open.
+     - Sign-off's port skew in shift and capture mode: 1.36 ns on run 026, with the read-data and holding registers under their pins (1.77 ns on run 025, 2.58 ns on run 023; limit 1.5). Closed by the clocks check of run 026; the full sign-off of run 026 has not run.
    * - T-1
      - In shift mode ``scan_en`` reached the capture's falling-edge flops 7.11 ns late through a
        chain of repair buffers from the north edge.
@@ -193,7 +194,7 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - medium
      - Input buffers on ``reg_clk`` and ``scan_en``. The ECO repairs slew and capacitance from
        extracted wires, antenna diodes included.
-     - Sign-off's electrical check: the ECO splits long routes halfway (19 on run 025); 32 pins over at ss remain, 2.71 ns worst at the ``reg_rdata[4]`` port, and 7 hold buffers over their capacitance limit. Open.
+     - Sign-off's electrical check: the ECO splits long routes halfway (19 on run 025, 77 on run 026). Run 025: 32 pins over at ss, 2.71 ns worst at the ``reg_rdata[4]`` port, and 7 hold buffers over their capacitance limit. Run 026: 1 pin over (1.627 ns), capacitance met. Open.
    * - P-1
      - The IR figures fed VDD over all 78 met5 pins along their length.
      - medium
@@ -209,7 +210,7 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - Flat timing failed in shift and capture mode.
      - high
      - C-1 to T-3.
-     - ``make flat-timing`` on the ECO layout: on run 025 setup, hold and recovery are met in every mode at ss and ff and the SRAM catch is 0.413 ns; the partition clock pins stand 0.188 ns apart at ff (limit 0.1). Open.
+     - ``make flat-timing`` on the ECO layout: on run 025 setup, hold and recovery are met in every mode at ss and ff and the SRAM catch is 0.413 ns; the partition clock pins stand 0.188 ns apart at ff (limit 0.1). Run 026's ECO balances the pins at ff (0.027 ns in its own timing); its flat check has not run. Open.
    * - F-2
      - The last violations were fixed by rerunning the flow.
      - medium

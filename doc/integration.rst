@@ -9,7 +9,7 @@ met1 to met5. The digitizer has no layout in the block's GDS. Its cell is left e
 (1,244.30, 5.44) um in R0, and the analog layout is merged there at chip level.
 
 The block is not signed off yet. The misses that remain are listed under Open limits below, with
-their figures from run 018.
+their figures from runs 025 and 026.
 
 Hand-off views
 --------------
@@ -401,8 +401,9 @@ had 0.603 ns at ss (six of 768 over the bound).
 Open limits
 -----------
 
-Each row of ``signoff/pending`` is an open miss of the block. The figures are from run 025, the
-top after its ECO.
+Each row of ``signoff/pending`` is an open miss of the block. The figures are from run 026 (the
+ECO with its structure step, commit 29878f9; sign-off's slack, clocks, electrical and antenna
+checks only) where it measured them, else from run 025.
 
 .. list-table::
    :header-rows: 1
@@ -411,20 +412,29 @@ top after its ECO.
      - Figure
      - Limit
    * - ``motril_acs:clocks``
-     - At ss the scan lockup latch stands 0.65 ns after the ``clk_corr`` mean, behind a clock
-       buffer of the ECO that it has alone, and in the test modes the ``reg_rdata`` registers
-       stand up to 1.77 ns after the mean.
-     - 0.5 ns (``clk_corr``), 1.5 ns (others)
+     - Run 026: at ss ``u_capture/word_state[0]`` stands 0.534 ns after the ``clk_corr`` mean of
+       the port registers, and 29 clock pins see more than 150 ps of slew at tt (247 ps). The test
+       modes meet their limit (1.36 ns).
+     - 0.5 ns (``clk_corr``), 1.5 ns (others), 150 ps
    * - ``motril_acs:electrical``
-     - 32 pins are over the slew limit at ss, 2.71 ns at worst at the ``reg_rdata[4]`` port, and 7
-       hold buffers over their capacitance limit (129 fF against 101 fF).
+     - Run 026: one pin over the slew limit at ss, 1.627 ns, the scan enable of the ``reg_rdata[4]``
+       register. Capacitance is met.
      - 1.5 ns, Liberty
+   * - ``motril_acs:antenna``
+     - Run 026: three nets over their antenna ratio after the ECO, one of them at a partition's
+       ``scan_en`` pin.
+     - the kit's ratios
    * - ``clock_insertion``
-     - 6.02 ns at ss and 2.21 ns at ff, flat.
+     - Run 025: 6.02 ns at ss and 2.21 ns at ff, flat.
      - 6.0 ns
    * - ``flat_timing``
-     - The four partition clock pins stand 0.188 ns apart at ff.
+     - Run 025: the four partition clock pins stand 0.188 ns apart at ff. Run 026's ECO balances
+       them at ff; its flat check has not run.
      - 0.1 ns
+
+The register port's read-data and holding registers stand under their pins on the north edge in
+run 026, so the ``reg_rdata`` outputs leave their registers through one output buffer beside the
+pin (in run 025 ``reg_rdata[4]`` crossed 1.7 mm to its pin).
 
 Setup, hold and recovery are met in all three modes at ss, tt and ff in run 025, by sign-off and
 by flat timing, so the port budgets of every mode hold. The output slew at the ``reg_rdata`` ports

@@ -51,3 +51,60 @@ nets routed again; antenna rounds found 110 and then 39 nets.
 The routing of the moved nets is heavy: each antenna round of the repair step took as long as
 its main routing (about 30 minutes a round on 8 threads), against a few minutes in run 025. The
 574 diodes that moved with their nets crowd the pins' corner of the north edge.
+
+.. image:: 026-top-eco.png
+
+Sign-off, checks of the ECO's classes only: ``signoff run signoff/motril_acs.toml --only
+slack,clocks,electrical,antenna --out build/signoff/quick026`` on the release build's routed top
+(started 11:38 UTC, while the release's own sign-off ran)::
+
+    FAIL  antenna      0 of 1 items passed
+    OPEN  electrical   25 of 28 items passed
+    PASS  slack        72 of 72 items passed
+    OPEN  clocks       14 of 18 items passed
+    SIGNOFF FAIL motril_acs (not signed off): 1 passed; failed: antenna; open: clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 025
+     - Run 026
+   * - Setup, worst of every mode and corner
+     - met
+     - +0.049 ns (shift, ss, ``scan_en`` to the capture's falling-edge flops); func +0.155 ns at ss
+   * - Hold, worst of every mode and corner
+     - +0.036 ns
+     - +0.005 ns (ff, ``u_integ3`` read address to its SRAM)
+   * - Port skew at ss, clk_corr / test modes
+     - 0.65 / 1.77 ns
+     - 0.534 / 1.361 ns (limits 0.5 / 1.5)
+   * - Clock pins over 150 ps at tt
+     - 0
+     - 29 (247 ps at ``access_rdata[8]``)
+   * - Slew over 1.5 ns at ss
+     - 32 pins (2.71 ns)
+     - 1 pin (1.627 ns, scan enable of the moved ``reg_rdata[4]`` register)
+   * - Capacitance over the limit
+     - 7 hold buffers
+     - 0
+   * - Antenna
+     - 0 nets
+     - 3 nets (ratio up to 5,061 against 400)
+
+What moved the figures: the read-data and holding registers under their pins took the test-mode
+port skew from 1.77 to 1.36 ns and the ``reg_rdata`` port slew away; the hold buffers' buf_4 and
+the repair on the new extraction took the capacitance misses to 0.
+
+What stays open, and why:
+
+* clk_corr port skew, 0.534 ns at ``u_capture/word_state[0]``, 5.516 ns against a mean of 4.981.
+* Clock-pin slew at tt: a pin now takes a leaf up to 200 um from its driver without a check of
+  the leaf's slew. The 0.25 ns threshold at ss of the repair step's second pass lets through the
+  29 pins that read up to 247 ps at tt.
+* Antenna: the ECO's last buffer round left three nets, one of them a partition's ``scan_en``
+  pin behind the previous round's buffer; the rounds stop at their count and do not check again.
+* Slew: the moved ``reg_rdata[4]`` register's scan enable reaches it over a long branch.
+
+Not run on this build when this record was written: the other sign-off checks of the release
+run, the flat timing and insertion checks, and the hand-off views.

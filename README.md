@@ -8,14 +8,16 @@ normalizes every finished bank by its zero lag, applies a host-loaded Van Vleck 
 Q1.15 coefficients to the host interface. A four-phase register port on its own clock, a
 level-occupancy counter and a two-stage capture bus complete the block.
 
-![Top level after its ECO, run 025: SRAM banks in the two upper rows with the integrators between them, the four partitions in the lower row, the correction unit and register file in the east band, the digitizer at mid-south, and the clock trunks from the mux drawn as thin lines](runs/025-top-eco.png)
+![Top level after its ECO, run 026: SRAM banks in the two upper rows with the integrators between them, the four partitions in the lower row, the correction unit and register file in the east band, the digitizer at mid-south, and the clock trunks from the mux drawn as thin lines](runs/026-top-eco.png)
 
 The design is not signed off. Both levels are routed to GDS. The partition passes sign-off; the
-top, after its ECO stage, ends in FAIL on its clocks and electrical checks, with every timing
-check met in all three modes at ss, tt and ff. The misses are listed in `signoff/pending` and
-below. The RTL is frozen at commit 6e27eb9 (see the plan's RTL freeze section). Release 1.0 is
-commit 3dfaf78 (see below and `doc/release.rst`); the figures of the top below are from run 025,
-one ECO later, at commit 8c531fb.
+top, after its ECO stage, ends in FAIL. Run 026 (commit 29878f9, the ECO with its structure step,
+built from a clean checkout) meets setup and hold in all three modes at ss, tt and ff, the
+test-mode port skew and the capacitance limits; its clocks, electrical and antenna checks miss
+(see below). The misses are listed in `signoff/pending`. The RTL is frozen at commit 6e27eb9 (see
+the plan's RTL freeze section). Release 1.0 is commit 3dfaf78 (see below and `doc/release.rst`).
+Run 026's figures come from a sign-off run of four checks (slack, clocks, electrical, antenna) on
+that build; the rows of the table below that name run 025 were not measured again on run 026.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -29,14 +31,15 @@ one ECO later, at commit 8c531fb.
 | `lag_partition` setup and hold, ss and ff, extracted | 0 ns | +0.109 ns, +0.087 ns | release run | 3dfaf78 |
 | `lag_partition` die area | at most 280,000 um2 | 277,910 um2 | release run | 3dfaf78 |
 | `lag_partition` static IR drop | 1% | 0.008% | runs/017 | 83053a4 |
-| `motril_acs` sign-off, three modes, after the ECO | SIGNOFF PASS | SIGNOFF FAIL: clocks and electrical open; antenna, slack and record fail only on their stale pending rows, now removed | runs/025 | 8c531fb |
-| `motril_acs` setup, ss / tt / ff, every mode | 0 ns | met; flat: +0.218 (func), +0.057 (shift), +0.643 ns (capture) at ss | runs/025 | 8c531fb |
-| `motril_acs` hold, ss / tt / ff, every mode | 0 ns | met; flat: +0.294 ns at ss, +0.053 ns at ff | runs/025 | 8c531fb |
+| `motril_acs` sign-off, three modes, after the ECO | SIGNOFF PASS | SIGNOFF FAIL on the four checks run: antenna failed, clocks and electrical open, slack passed (run 025, all checks: 28 passed, clocks and electrical open) | runs/026 | 29878f9 |
+| `motril_acs` setup, ss / tt / ff, every mode | 0 ns | met, worst +0.049 ns (shift, ss); func +0.155 ns at ss | runs/026 | 29878f9 |
+| `motril_acs` hold, ss / tt / ff, every mode | 0 ns | met, worst +0.005 ns (ff) | runs/026 | 29878f9 |
+| Antenna, after the ECO | no net over | 3 nets over (0 in run 025) | runs/026 | 29878f9 |
 | Recovery, capture mode, `corr_rst_n` to the capture registers | 0 ns | met (-0.24 ns in run 023) | runs/025 | 8c531fb |
-| Port skew, clk_corr / test modes, ss | 0.5 ns / 1.5 ns | 0.65 ns / 1.77 ns | runs/025 | 8c531fb |
-| Clock-pin slew at tt | 150 ps | met (91 pins over in run 024) | runs/025 | 8c531fb |
-| Slew at ss | 1.5 ns | 32 pins over, 2.71 ns worst (`reg_rdata[4]` port) | runs/025 | 8c531fb |
-| Capacitance at ss | Liberty | 7 hold buffers over, 129 fF against 101 fF | runs/025 | 8c531fb |
+| Port skew, clk_corr / test modes, ss | 0.5 ns / 1.5 ns | 0.534 ns / 1.361 ns | runs/026 | 29878f9 |
+| Clock-pin slew at tt | 150 ps | 29 pins over, 247 ps worst (0 in run 025) | runs/026 | 29878f9 |
+| Slew at ss | 1.5 ns | 1 pin over, 1.627 ns (32 pins and 2.71 ns in run 025) | runs/026 | 29878f9 |
+| Capacitance at ss | Liberty | met (7 hold buffers over in run 025) | runs/026 | 29878f9 |
 | Insertion delay from `clk_out` (flat) | 6.0 ns | 6.02 ns at ss, 2.21 ns at ff | runs/025 | 8c531fb |
 | Partition clock pins, flat, ff | within 0.1 ns | 0.188 ns | runs/025 | 8c531fb |
 | SRAM read catch, flat | within 0.5 ns of the SRAM | 0.413 ns at ss | runs/025 | 8c531fb |
@@ -51,18 +54,22 @@ one ECO later, at commit 8c531fb.
 | Top DRC and LVS | clean | both clean (partitions, SRAMs and the digitizer as black boxes; density not checked) | runs/025 | 8c531fb |
 | ECO held to the flow's layout (frozen) | no change of ports, logic, pins, outline | 0 changes; 443 cells added, 5 resized, 4 moved | runs/025 | 8c531fb |
 
-Open at the top (run 025, all listed in `signoff/pending`):
+Open at the top (all listed in `signoff/pending`):
 
-- Port skew: the scan lockup latch stands 0.65 ns after the `clk_corr` mean at ss (limit 0.5),
-  behind a clock-pin buffer of the ECO that it has alone. In the test modes the `reg_rdata`
-  registers, which placement spread from the register port to the south band, stand up to 1.77 ns
-  after the mean (limit 1.5).
-- Insertion: 6.02 ns at ss against 6.0 ns, at two access registers behind ECO clock-pin buffers
-  of their own; every other register is at 5.58 ns or less, the partitions' at 5.48 ns.
-- Slew: 32 pins over 1.5 ns at ss, 2.71 ns at worst at the `reg_rdata[4]` port, whose register
-  stands 1.5 mm from its pin. Seven hold buffers drive more than their capacitance limit.
-- Flat timing: the four partition clock pins stand 0.188 ns apart at ff (limit 0.1 ns). Their
-  trunks are balanced at ss, and wire and cell delays scale apart at ff.
+- Port skew (run 026): `u_capture/word_state[0]` stands 0.534 ns after the `clk_corr` mean at ss
+  (limit 0.5). The test modes meet theirs (1.36 ns against 1.5) now that the ECO moves the
+  register port's read-data and holding registers under their pins.
+- Clock-pin slew at tt (run 026): 29 pins over 150 ps, 247 ps at worst. The ECO hangs a slow pin on
+  the nearest leaf of its clock within 200 um and does not check that leaf's slew afterwards.
+- Antenna (run 026): three nets over their ratio after the ECO's antenna rounds, one of them a
+  partition's `scan_en` pin.
+- Slew (run 026): one pin, 1.627 ns at ss, the scan enable of a moved read-data register.
+- Insertion (run 025): 6.02 ns at ss against 6.0 ns, at two access registers behind ECO clock-pin
+  buffers of their own; every other register is at 5.58 ns or less, the partitions' at 5.48 ns.
+  Not measured on run 026.
+- Flat timing (run 025): the four partition clock pins stand 0.188 ns apart at ff (limit 0.1 ns).
+  Run 026's ECO balances them at ff to 0.027 ns in its own timing; the flat check of run 026 has
+  not run.
 
 Release 1.0 is commit 3dfaf78, built by `make release` from a clean checkout and an empty build
 folder on 2026-12-26 (193 minutes from 01:19 to 04:32 UTC, the partition flow on 4 threads and the top on 8). The partition
@@ -71,6 +78,11 @@ passed; failed with the release bars: antenna, slack, clocks, electrical and rec
 that of run 024 (the flow and ECO scripts are the same, and the tree step and global route gave the
 same figures): hold missed by 0.75 ns at ss at three port registers behind ECO clock-pin buffers,
 which run 025's ECO mends. The release notes list its hand-off views and every open item.
+
+A second release build, of commit 29878f9, started from a clean checkout and an empty build
+folder at 05:31 UTC on 2026-12-26; its top ECO ended at 11:34 UTC (the antenna rounds of the new
+ECO took about 30 minutes each). Run 026 is that build; the four checks above were run on it while
+its own sign-off went on. It is not recorded as a release.
 
 Figures resting on the SRAM's typical-only Liberty (with 10% derate) are estimates, and so are
 the power and IR figures, which take the macros' stated power.
@@ -107,7 +119,7 @@ tests Python 3 with pytest and numpy.
 | `make partition-place`, `make partition-check` | the partition through global placement, and its floorplan and scan check |
 | `make early-partition`, `make early-top` | early sign-off of each level |
 | `make signoff` | every level from a clean checkout to GDS, the top's ECO, `signoff run` at every level, and the project's own scripts |
-| `make top-eco` | the ECO stage on the routed top: repair from extracted parasitics and incremental routing |
+| `make top-eco` | the ECO stage on the routed top: a structure step (port registers under their pins, clock pins to near leaves, partition pins balanced at ff), routed and extracted again, then repair and incremental routing |
 | `make release` | as `make signoff`, with the release bars, then `make handoff` |
 | `make handoff`, `make flat-reports` | the hand-off views of both levels and the digitizer, and the flat timing reports |
 | `make own-checks` | the project's own checks on the routed levels: flat timing in every mode at ss and ff, insertion delay, capture bus, scan shift, four-state simulation, utilization |
