@@ -106,5 +106,12 @@ What stays open, and why:
   pin behind the previous round's buffer; the rounds stop at their count and do not check again.
 * Slew: the moved ``reg_rdata[4]`` register's scan enable reaches it over a long branch.
 
-Not run on this build when this record was written: the other sign-off checks of the release
-run, the flat timing and insertion checks, and the hand-off views.
+The release run's own sign-off of the same build (``signoff run signoff/motril_acs.toml
+--release``, 11:40 to 12:09 UTC) gave the same figures for these four checks and passed every
+other::
+
+    SIGNOFF FAIL motril_acs (not signed off): 30 passed; failed: antenna, clocks, electrical; not applicable: faults
+
+Frozen (0 changes of ports, logic, pins, pin order and outline), equivalence, DRC, LVS, grid,
+routing, IR (VDD 0.556%, VSS 0.523%, VDDA under 0.01%), power (220.0 mW at tt) and levels passed.
+The partition signed off with the release bars in the same run (29 passed).

@@ -16,8 +16,8 @@ built from a clean checkout) meets setup and hold in all three modes at ss, tt a
 test-mode port skew and the capacitance limits; its clocks, electrical and antenna checks miss
 (see below). The misses are listed in `signoff/pending`. The RTL is frozen at commit 6e27eb9 (see
 the plan's RTL freeze section). Release 1.0 is commit 3dfaf78 (see below and `doc/release.rst`).
-Run 026's figures come from a sign-off run of four checks (slack, clocks, electrical, antenna) on
-that build; the rows of the table below that name run 025 were not measured again on run 026.
+Run 026's figures come from the sign-off of that build; the rows of the table below that name run
+025 were not measured again on run 026.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -31,7 +31,7 @@ that build; the rows of the table below that name run 025 were not measured agai
 | `lag_partition` setup and hold, ss and ff, extracted | 0 ns | +0.109 ns, +0.087 ns | release run | 3dfaf78 |
 | `lag_partition` die area | at most 280,000 um2 | 277,910 um2 | release run | 3dfaf78 |
 | `lag_partition` static IR drop | 1% | 0.008% | runs/017 | 83053a4 |
-| `motril_acs` sign-off, three modes, after the ECO | SIGNOFF PASS | SIGNOFF FAIL on the four checks run: antenna failed, clocks and electrical open, slack passed (run 025, all checks: 28 passed, clocks and electrical open) | runs/026 | 29878f9 |
+| `motril_acs` sign-off, three modes, after the ECO | SIGNOFF PASS | SIGNOFF FAIL with the release bars: 30 passed; antenna, clocks and electrical failed | runs/026 | 29878f9 |
 | `motril_acs` setup, ss / tt / ff, every mode | 0 ns | met, worst +0.049 ns (shift, ss); func +0.155 ns at ss | runs/026 | 29878f9 |
 | `motril_acs` hold, ss / tt / ff, every mode | 0 ns | met, worst +0.005 ns (ff) | runs/026 | 29878f9 |
 | Antenna, after the ECO | no net over | 3 nets over (0 in run 025) | runs/026 | 29878f9 |
@@ -49,10 +49,10 @@ that build; the rows of the table below that name run 025 were not measured agai
 | Top die area | at most 5,350,000 um2 | 5,332,242 um2 (2,908.6 x 1,833.3 um, 1.59:1) | runs/025 | 8c531fb |
 | Top utilization by the plan's definition | 46% at start | 48.7% final | runs/025 | 8c531fb |
 | Channels between partitions | at most 30 um | 29.9 um | runs/025 | 8c531fb |
-| Static IR drop, fed at the met5 strap ends and the VDDA pins | 2% top, 3% with the partition | VDD 0.56%, VSS 0.52%, VDDA under 0.01%; partition 0.008% | runs/025 | 8c531fb |
-| Power at tt | estimate | 220.2 mW (191.5 mW of it the macros' stated figures) | runs/025 | 8c531fb |
-| Top DRC and LVS | clean | both clean (partitions, SRAMs and the digitizer as black boxes; density not checked) | runs/025 | 8c531fb |
-| ECO held to the flow's layout (frozen) | no change of ports, logic, pins, outline | 0 changes; 443 cells added, 5 resized, 4 moved | runs/025 | 8c531fb |
+| Static IR drop, fed at the met5 strap ends and the VDDA pins | 2% top, 3% with the partition | VDD 0.56%, VSS 0.52%, VDDA under 0.01%; partition 0.008% | runs/026 | 29878f9 |
+| Power at tt | estimate | 220.0 mW (191.5 mW of it the macros' stated figures) | runs/026 | 29878f9 |
+| Top DRC and LVS | clean | both clean (partitions, SRAMs and the digitizer as black boxes; density not checked) | runs/026 | 29878f9 |
+| ECO held to the flow's layout (frozen) | no change of ports, logic, pins, outline | 0 changes of ports, logic, pins, pin order and outline (cells added and moved not counted in this figure) | runs/026 | 29878f9 |
 
 Open at the top (all listed in `signoff/pending`):
 
@@ -81,8 +81,8 @@ which run 025's ECO mends. The release notes list its hand-off views and every o
 
 A second release build, of commit 29878f9, started from a clean checkout and an empty build
 folder at 05:31 UTC on 2026-12-26; its top ECO ended at 11:34 UTC (the antenna rounds of the new
-ECO took about 30 minutes each). Run 026 is that build; the four checks above were run on it while
-its own sign-off went on. It is not recorded as a release.
+ECO took about 30 minutes each) and its top sign-off at 12:09 UTC. Run 026 is that build. The
+partition passed with the release bars again; the top did not, so it is not recorded as a release.
 
 Figures resting on the SRAM's typical-only Liberty (with 10% derate) are estimates, and so are
 the power and IR figures, which take the macros' stated power.
