@@ -141,7 +141,7 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
        each partition pin, a group buffer and trunk for each module's free-running registers,
        delay stages beside each group's first trunk stage, and the tree builder's dead branches
        removed from the mux (plan, Clock tree; run 024).
-     - Flat insertion check (``make clock-insertion``) on the ECO layout: 6.02 ns at ss (limit 6.0) and 2.21 ns at ff on run 025, at two registers behind ECO clock-pin buffers (7.26 ns on run 023). Open, see the pending list.
+     - Flat insertion check (``make clock-insertion``) on the ECO layout: 5.61 ns at ss (limit 6.0) and 2.08 ns at ff on run 026, with slow clock pins on near leaves (6.02 ns on run 025, 7.26 ns on run 023). Closed.
    * - C-2
      - The clock nets routed on met2 to met5 with default rules across a 2.9 mm die, and one
        trunk stage took 1.25 ns at ss on met2.
@@ -210,7 +210,7 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - Flat timing failed in shift and capture mode.
      - high
      - C-1 to T-3.
-     - ``make flat-timing`` on the ECO layout: on run 025 setup, hold and recovery are met in every mode at ss and ff and the SRAM catch is 0.413 ns; the partition clock pins stand 0.188 ns apart at ff (limit 0.1). Run 026's ECO balances the pins at ff (0.027 ns in its own timing); its flat check has not run. Open.
+     - ``make flat-timing`` on the ECO layout: on run 025 setup, hold and recovery are met in every mode at ss and ff and the SRAM catch is 0.413 ns; the partition clock pins stand 0.188 ns apart at ff (limit 0.1). On run 026 the pins stand 0.048 ns apart at ff and func and capture are met, but shift setup at ss misses by 0.302 ns at ``scan_en``, whose budget follows the flat mean clock arrival. Open.
    * - F-2
      - The last violations were fixed by rerunning the flow.
      - medium

@@ -402,8 +402,7 @@ Open limits
 -----------
 
 Each row of ``signoff/pending`` is an open miss of the block. The figures are from run 026 (the
-ECO with its structure step, commit 29878f9; sign-off's slack, clocks, electrical and antenna
-checks only) where it measured them, else from run 025.
+ECO with its structure step, commit 29878f9, built and signed off by the release run).
 
 .. list-table::
    :header-rows: 1
@@ -424,13 +423,12 @@ checks only) where it measured them, else from run 025.
      - Run 026: three nets over their antenna ratio after the ECO, one of them at a partition's
        ``scan_en`` pin.
      - the kit's ratios
-   * - ``clock_insertion``
-     - Run 025: 6.02 ns at ss and 2.21 ns at ff, flat.
-     - 6.0 ns
    * - ``flat_timing``
-     - Run 025: the four partition clock pins stand 0.188 ns apart at ff. Run 026's ECO balances
-       them at ff; its flat check has not run.
-     - 0.1 ns
+     - Run 026: shift-mode setup at ss misses by 0.302 ns from ``scan_en`` to the capture's
+       falling-edge flops in flat timing, whose mean clock arrival (the reference of the scan
+       input budgets) counts the partitions' registers. The partition pins stand 0.048 ns apart
+       at ff, and the insertion delay is 5.61 ns at ss.
+     - 0 ns
 
 The register port's read-data and holding registers stand under their pins on the north edge in
 run 026, so the ``reg_rdata`` outputs leave their registers through one output buffer beside the

@@ -115,3 +115,19 @@ other::
 Frozen (0 changes of ports, logic, pins, pin order and outline), equivalence, DRC, LVS, grid,
 routing, IR (VDD 0.556%, VSS 0.523%, VDDA under 0.01%), power (220.0 mW at tt) and levels passed.
 The partition signed off with the release bars in the same run (29 passed).
+
+The release run's own checks (``make -k own-checks``) on the same build:
+
+* Flat timing: func and capture met at ss and ff, shift met at ff; shift setup at ss missed by
+  0.302 ns from ``scan_en`` to ``u_capture/code_fall_q[0]``. The shift SDC budgets the scan inputs
+  from the mean clock arrival, which flat timing takes over the partitions' registers too; the
+  clkbuf_1 stages that balance the partition pins at ff raised it at ss. Sign-off, which reads the
+  partitions' views, meets the same path by 0.049 ns.
+* Partition clock pins 0.048 ns apart at ff (0.192 ns at ss; run 025: 0.188 ns at ff).
+* SRAM read catch: the latest catch register is clocked 0.099 ns before its SRAM at ss.
+* Insertion from ``clk_out``: 5.61 ns at ss and 2.08 ns at ff (run 025: 6.02 and 2.21 ns).
+* Capture bus, scan shift (both levels), four-state and utilization passed.
+
+The hand-off views were written (``make handoff``: its check passed, 20 items). ``make release``
+ended with exit status 2 at 12:14 UTC, 403 minutes after its start, since the top's sign-off and
+the flat shift check failed.
