@@ -141,20 +141,20 @@ limited to 6.0 ns, and the four partition clock pins are held within 0.1 ns of e
      - Limit
      - Run
    * - Insertion delay from ``clk_out``, longest
-     - 6.02 ns
-     - 2.21 ns
+     - 5.61 ns
+     - 2.08 ns
      - 6.0 ns
-     - 025
+     - 026
    * - Insertion delay from ``clk_out``, shortest
-     - 4.37 ns
-     - 1.63 ns
+     - 4.40 ns
+     - 1.65 ns
      -
-     - 025
+     - 026
    * - Spread of the partition clock pins
-     -
-     - 0.188 ns
+     - 0.192 ns
+     - 0.048 ns
      - 0.1 ns at ff
-     - 025
+     - 026
    * - Partition's internal tree, from its Liberty
      - 1.87 ns
      - 0.73 ns
