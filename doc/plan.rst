@@ -432,6 +432,26 @@ is routed and extracted before any repair:
   latest gets clkbuf_1 stages beside its tap.
 * The scan clock meeting point is measured again and mended as in the tree step.
 
+The repair step (``eco.tcl``) follows on the structure step's extraction. A last step
+(``eco_fix.tcl``, run 027) takes the repaired top, extracted again at ss, tt and ff
+(``eco_fix_extract.tcl``), and makes only targeted edits for what sign-off found after the repair
+in run 026:
+
+* An ECO clock-pin buffer whose registers stand over 0.45 ns behind their clock's mean at ss takes
+  the nearest net of its own tree that is early enough, no further than 300 um or 1.2 times the
+  wire that feeds it now. Nets that drive only buffers come first, so that no leaf takes the load.
+* A leaf with a register clock pin over 135 ps of slew at tt: a smaller clock buffer becomes a
+  clkbuf_16, and a clkbuf_16 gets a twin on its own input net for the farther half of its loads.
+* A data pin over 1.35 ns of slew at ss gets a chain of buf_8 repeaters of its own, 500 um apart,
+  from its net's driver.
+* The falling-edge scan flops of the digitizer capture, which have half a scan clock period for
+  ``scan_en``, take it from the port's input buffer through a chain of buf_16 beside the tree's
+  own stages on their path, leaving out the tree's 1 mm detour.
+* An antenna violation takes one diode beside the gate, or two above six times the limit (the
+  kit's limit with a diode rises to about 2,770 and 2,950). Above seven times the limit, and at a
+  partition pin, the wire is shortened instead: a buffer that drives only that pin moves beside
+  it, or a buffer halfway along drives it. The rounds check again after each routing.
+
 Insertion delay from ``clk_out`` to every flop, the partitions' own trees included, is limited to
 6.0 ns at ss. We plan the split below. The four partition clock pins are held within 0.1 ns of
 each other at ff (case R10).

@@ -164,7 +164,8 @@ top-final:
 
 # ECO on the routed top, in a flow variant of its own: extraction of the start, the structure step
 # (moves and clock pins, routed and extracted again), repair from those parasitics with incremental
-# routing of the touched nets, then the flow's own final report and GDS.
+# routing of the touched nets, extraction at three corners and the last targeted fixes (eco_fix.tcl),
+# then the flow's own final report and GDS.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/sky130hd/motril_acs/eco
 
 top-eco:
@@ -178,6 +179,10 @@ top-eco:
 	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/motril_acs/eco_structure.tcl \
 	    RUN_LOG_NAME_STEM=eco_structure,$(TOP_WORK)/eco_structure.log)
 	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/motril_acs/eco.tcl RUN_LOG_NAME_STEM=eco,$(TOP_WORK)/eco.log)
+	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco CORNERS="slow typical fast" run \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/motril_acs/eco_fix_extract.tcl RUN_LOG_NAME_STEM=eco_fix_extract,$(TOP_WORK)/eco_fix_extract.log)
+	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco CORNERS="slow typical fast" run \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/motril_acs/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix,$(TOP_WORK)/eco_fix.log)
 	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,$(TOP_WORK)/eco_final.log)
 
 # Worst paths of a stage at both corners, as partition-timing.

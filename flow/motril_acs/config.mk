@@ -36,6 +36,9 @@ export SLOW_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(DIGITIZER
                         $(SRAM_LIB) $(PARTITION_VIEWS)/lag_partition_slow.lib
 export FAST_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(DIGITIZER)/acs_digitizer_ff_n40C_1v95.lib \
                         $(SRAM_LIB) $(PARTITION_VIEWS)/lag_partition_fast.lib
+# The ECO's last step (eco_fix.tcl) reads the typical corner too, where sign-off judges clock slew.
+export TYPICAL_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(DIGITIZER)/acs_digitizer_tt_025C_1v80.lib \
+                           $(SRAM_LIB) $(PARTITION_VIEWS)/lag_partition_typical.lib
 override export LIB_FILES = $(SLOW_LIB_FILES)
 
 # SYNTHESIS

@@ -211,5 +211,5 @@ utl::info FLW 1010 "Antenna violations after the rounds: $antenna_left"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/eco_repair.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/eco_repair.sdc

@@ -2,8 +2,9 @@
 # step (eco.tcl). Needs clock_balance.tcl and fanout_tree.tcl.
 
 # Arrival of the latest rising clock edge of clock at pin_name in one corner (slow or fast) only:
-# balance_arrival takes the latest over the loaded corners.
-proc eco_corner_arrival {pin_name clock corner} {
+# balance_arrival takes the latest over the loaded corners. Without required, a pin that the clock
+# does not reach gives an empty string.
+proc eco_corner_arrival {pin_name clock corner {required 1}} {
     set pin [sta::find_pin $pin_name]
     if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 1020 "eco: no pin $pin_name" }
     set latest ""
@@ -16,7 +17,7 @@ proc eco_corner_arrival {pin_name clock corner} {
         if {$latest eq "" || $time > $latest} { set latest $time }
     }
     $paths finish
-    if {$latest eq ""} { utl::error FLW 1021 "eco: no $clock arrival at $pin_name in corner $corner" }
+    if {$latest eq "" && $required} { utl::error FLW 1021 "eco: no $clock arrival at $pin_name in corner $corner" }
     return $latest
 }
 

@@ -270,13 +270,6 @@ check_placement -verbose
 write_db $::env(RESULTS_DIR)/eco_structure.odb
 
 # PARASITICS
-# As eco_extract.tcl: the kit's rules of each corner, after the database is written.
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-foreach {corner rule} {slow max fast min} {
-    extract_parasitics -ext_model_file $rules.$rule.calibre
-    write_spef $::env(RESULTS_DIR)/eco_structure_$corner.spef
-}
+# As eco_extract.tcl, after the database is written.
+source $::env(FLOW_SCRIPTS_DIR)/motril_acs/eco_parasitics.tcl
+eco_write_spef eco_structure {slow fast}

@@ -1,0 +1,519 @@
+# ECO ON THE ROUTED TOP, THIRD STEP: LAST FIXES
+# Targeted edits on the repaired top (eco.tcl), judged on its extracted parasitics at the slow,
+# typical and fast corners (eco_fix_extract.tcl), for what sign-off found after the repair step in
+# run 026:
+# - clock-pin buffers of the structure step that hang below a leaf and stand over 0.35 ns behind
+#   their clock's mean at ss (clk_corr port registers 0.534 ns from their mean, limit 0.5);
+# - register clock pins over 135 ps of slew at tt (29 pins over the 150 ps limit);
+# - data pins over 1.35 ns of slew at ss (the scan enable of a register that the structure step
+#   moved 1.5 mm from its scan-enable net);
+# - scan_en at the falling-edge scan flops, which have half a scan clock period for it and took it
+#   through seven loaded stages with a 1 mm detour (flat shift setup -0.302 ns at ss);
+# - antenna violations, including those that the repair step left (3 nets).
+# Only new, moved and resized cells move; only nets whose pins changed are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_repair.odb eco_repair.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_thread_count $::env(NUM_CORES)
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_repair_$corner.spef
+}
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS_DIR)/common/fanout_tree.tcl
+source $::env(FLOW_SCRIPTS_DIR)/motril_acs/clock_balance.tcl
+source $::env(FLOW_SCRIPTS_DIR)/motril_acs/eco_clock_pins.tcl
+sta::worst_slack_cmd max
+report_worst_slack -max
+report_worst_slack -min
+
+set typical [sta::find_scene typical]
+if {$typical eq "NULL" || $typical eq ""} { utl::error FLW 1030 "eco_fix: no typical corner loaded" }
+
+# Worst slew (ns) at a pin in one corner.
+proc eco_fix_slew {pin scene} {
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+        foreach rf {rise fall} {
+            set text [$vertex slew_scenes_string $rf [list $scene] max 0 4]
+            if {![regexp {^\s*([-0-9.eE+]+)} $text -> value]} { utl::error FLW 1031 "eco_fix: unparsed slew '$text'" }
+            set worst [expr {max($worst, $value)}]
+        }
+    }
+    return $worst
+}
+
+# A point (dbu) outside every macro and partition, 4 um clear of its edge: the legalizer then finds
+# a site by it rather than across the block.
+proc eco_fix_outside {x y} {
+    set margin 4000
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x <= [$box xMin] - 2000 || $x >= [$box xMax] + 2000 || $y <= [$box yMin] - 2000 || $y >= [$box yMax] + 2000} continue
+        set moves [list \
+            [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
+            [list [expr {[$box xMax] - $x + $margin}] [expr {[$box xMax] + $margin}] $y] \
+            [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
+            [list [expr {[$box yMax] - $y + $margin}] $x [expr {[$box yMax] + $margin}]]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] cost x y
+    }
+    list $x $y
+}
+
+proc eco_fix_um {point} { lmap value $point { ord::dbu_to_microns [expr {round($value)}] } }
+
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set rewired {}
+global_route -start_incremental
+
+# LATE CLOCK-PIN BUFFERS
+# The structure step fed a buffer for far clock pins from the nearest leaf of their clock, which
+# put a leaf stage and up to 750 um of wire ahead of it: the clk_corr reset and request
+# synchronizers stood 0.53 ns behind the clock's mean at ss (run 026). Such a buffer, when its
+# registers stand over 0.45 ns behind the mean (the limit is 0.5), takes the nearest net of the same
+# tree that is early enough to bring them within 0.1 ns of the mean, counting 0.2 ns a millimetre of
+# wire, and no further away than 300 um or 1.2 times the wire that feeds it now.
+set means [dict create]
+set all_pins [all_registers -clock_pins]
+foreach clock {clk_corr clk_reg} {
+    set sum 0.0
+    set count 0
+    foreach pin $all_pins {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        set arrival [eco_corner_arrival [get_full_name $pin] $clock slow 0]
+        if {$arrival eq ""} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {!$count} { utl::error FLW 1032 "eco_fix: no register of $clock" }
+    dict set means $clock [expr {$sum / $count}]
+    utl::info FLW 1033 [format "Mean arrival of %s at ss: %.3f ns over %d registers." $clock [dict get $means $clock] $count]
+}
+set raised 0
+foreach inst [$block getInsts] {
+    if {![string match clock_pin_buffer* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    set input [$inst findITerm A]
+    if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+    set late ""
+    set clock ""
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        foreach candidate {clk_corr clk_reg} {
+            set arrival [eco_corner_arrival [balance_pin_name $iterm] $candidate slow 0]
+            if {$arrival eq ""} continue
+            set clock $candidate
+            if {$late eq "" || $arrival > $late} { set late $arrival }
+        }
+    }
+    if {$late eq "" || $late - [dict get $means $clock] <= 0.45} continue
+    set at_input [eco_corner_arrival [balance_pin_name $input] $clock slow]
+    set stage [expr {$late - $at_input}]
+    set wanted [expr {[dict get $means $clock] + 0.1 - $stage}]
+    set source [eco_clock_source [$input getNet]]
+    set location [balance_location $inst]
+    set reach [expr {max(0.300, 1.2 * [balance_distance [balance_location [balance_driver [$input getNet]]] $location])}]
+    set best ""
+    set best_distance 0.0
+    lassign [balance_walk_all [[$block findITerm $source] getNet]] nets
+    # Nets that drive only buffers first, so that no leaf takes the load; leaves if none will do.
+    foreach pass {inner leaf} {
+        foreach net $nets {
+            if {$net eq [$input getNet] || $net eq [$output getNet]} continue
+            set driver [balance_driver $net]
+            if {$driver eq "NULL" || ![eco_is_buffer [[$driver getInst] getMaster]]} continue
+            set leaf 0
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![balance_is_buffer [[$load getInst] getMaster]]} { set leaf 1 }
+            }
+            if {$leaf != ($pass eq "leaf")} continue
+            set distance [balance_distance [balance_location $driver] $location]
+            set arrival [eco_corner_arrival [balance_pin_name $driver] $clock slow 0]
+            if {$distance > $reach || $arrival eq "" || $arrival + 0.2 * $distance > $wanted} continue
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best ne ""} break
+    }
+    if {$best eq ""} {
+        utl::warn FLW 1034 [format "%s: %.3f ns behind the mean, and no net of its tree is early enough." [$inst getName] [expr {$late - [dict get $means $clock]}]]
+        continue
+    }
+    lappend rewired [[$input getNet] getName] [$best getName]
+    $input disconnect
+    $input connect $best
+    incr raised
+    utl::info FLW 1035 [format "%s: %.3f ns behind the %s mean, fed from %s (%.0f um)." [$inst getName] \
+        [expr {$late - [dict get $means $clock]}] $clock [$best getName] [expr {$best_distance * 1000.0}]]
+}
+utl::info FLW 1036 "Late clock-pin buffers fed from earlier nets: $raised."
+
+# CLOCK SLEW AT TT
+# Leaves that took clock pins in the structure step drove them at up to 247 ps of slew at tt
+# against 150 ps (run 026). A leaf with a pin over 135 ps at tt: a smaller clock buffer becomes a
+# clkbuf_16; a clkbuf_16 gets a twin on the same input net, by its farther half of the loads.
+set slow_leaves [dict create]
+set worst_tt 0.0
+foreach pin $all_pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set slew [eco_fix_slew $pin $typical]
+    set worst_tt [expr {max($worst_tt, $slew)}]
+    if {$slew <= 0.135} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend slow_leaves [[$iterm getNet] getName] $iterm
+}
+utl::info FLW 1037 [format "Clock pins at tt: worst %.3f ns; %d leaves with a pin over 0.135 ns." $worst_tt [dict size $slow_leaves]]
+set clock16 [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set upsized 0
+set twins 0
+dict for {name pins} $slow_leaves {
+    set net [$block findNet $name]
+    set driver [balance_driver $net]
+    if {$driver eq "NULL" || ![eco_is_buffer [[$driver getInst] getMaster]]} {
+        utl::warn FLW 1038 "Clock net $name has slow pins and no buffer driving it."
+        continue
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+        $inst swapMaster $clock16
+        incr upsized
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "DIODE"} { lappend loads $iterm }
+    }
+    if {[llength $loads] < 2} {
+        utl::warn FLW 1039 "Clock net $name: a clkbuf_16 with one load is still slow."
+        continue
+    }
+    set location [balance_location $inst]
+    set far ""
+    set far_distance -1
+    foreach half [fanout_split $loads [expr {([llength $loads] + 1) / 2}]] {
+        set distance [balance_distance [fanout_center $half] $location]
+        if {$distance > $far_distance} {
+            set far $half
+            set far_distance $distance
+        }
+    }
+    set input_net [[$inst findITerm A] getNet]
+    insert_buffer -net $name -load_pins [lmap iterm $far { balance_pin_name $iterm }] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+        -location [eco_fix_um [eco_fix_outside {*}[fanout_center $far]]] -buffer_name clock_twin -net_name clock_twin_net
+    set twin_net [[lindex $far 0] getNet]
+    $twin_net setSigType CLOCK
+    set twin [[balance_driver $twin_net] getInst]
+    set twin_input [$twin findITerm A]
+    $twin_input disconnect
+    $twin_input connect $input_net
+    lappend rewired $name [$input_net getName]
+    incr twins
+}
+utl::info FLW 1040 "Slow leaves at tt: $upsized clock buffers made clkbuf_16, $twins given a twin."
+
+# REPEATER CHAINS
+# A chain of buffers, step_um apart on the straight line from the net's driver to the pins' centre
+# and pushed out of blocks, drives pins of net alone. Returns the number of buffers.
+proc eco_fix_chain {net pins cell step_um prefix} {
+    set driver [balance_driver $net]
+    lassign [balance_location $driver] dx dy
+    lassign [fanout_center $pins] px py
+    set distance [expr {(abs($px - $dx) + abs($py - $dy)) / 1000.0}]
+    set count [expr {max(1, int(ceil($distance / $step_um)))}]
+    set loads [lmap iterm $pins { balance_pin_name $iterm }]
+    for {set k $count} {$k >= 1} {incr k -1} {
+        set x [expr {$dx + ($px - $dx) * $k / double($count)}]
+        set y [expr {$dy + ($py - $dy) * $k / double($count)}]
+        insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $cell \
+            -location [eco_fix_um [eco_fix_outside $x $y]] -buffer_name $prefix -net_name ${prefix}_net
+        set loads [list "[[[balance_driver [[lindex $pins 0] getNet]] getInst] getName]/A"]
+        set pins [list [[[balance_driver [[lindex $pins 0] getNet]] getInst] findITerm A]]
+    }
+    return $count
+}
+
+# SLOW DATA PINS
+# The structure step moved read-data registers under their pins at the north edge, and the scan
+# enable of reg_rdata[4] stayed on a net by the capture bus, 1.5 mm away: 1.627 ns of slew at ss
+# against 1.5 (run 026). Pins over 1.35 ns at ss get a chain of buf_8 repeaters of their own, 500 um
+# apart, from their net's driver.
+set slow_data [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "DIODE"} continue
+        set pin [sta::find_pin [balance_pin_name $iterm]]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set vertex [lindex [$pin vertices] 0]
+        if {max([$vertex slew rise max], [$vertex slew fall max]) > 1.35e-9} { dict lappend slow_data [$net getName] $iterm }
+    }
+}
+set chained 0
+dict for {name pins} $slow_data {
+    set net [$block findNet $name]
+    if {[balance_driver $net] eq "NULL" || [llength [$net getBTerms]]} {
+        utl::warn FLW 1041 "Net $name has slow pins and no cell driving it."
+        continue
+    }
+    set buffers [eco_fix_chain $net $pins sky130_fd_sc_hd__buf_8 500.0 slow_pin_chain]
+    utl::info FLW 1042 "Net $name: [llength $pins] pins over 1.35 ns at ss take a chain of $buffers repeaters."
+    incr chained
+}
+utl::info FLW 1043 "Nets with slow data pins given chains: $chained."
+
+# SCAN ENABLE OF THE FALLING-EDGE SCAN FLOPS
+# Falling-edge scan flops have half a scan clock period for scan_en; the tree gave them seven loaded
+# stages and a 1 mm detour (3.4 ns at ss, run 026). They take a chain of buf_16 of their own from
+# the port's input buffer, beside the tree's stages on their path: each stage that comes at least
+# 250 um nearer to the flops is a waypoint, and the others are left out.
+set falling {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK_N] eq "NULL"} continue
+    set sce [$inst findITerm SCE]
+    if {$sce eq "NULL" || [$sce getNet] eq "NULL"} continue
+    lappend falling $sce
+}
+if {![llength $falling]} { utl::error FLW 1044 "eco_fix: no falling-edge scan flop" }
+set path {}
+set net [[lindex $falling 0] getNet]
+for {set depth 0} {$depth < 32 && ![llength [$net getBTerms]]} {incr depth} {
+    set driver [balance_driver $net]
+    if {$driver eq "NULL"} break
+    set path [linsert $path 0 [$driver getInst]]
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+}
+if {![llength [$net getBTerms]] || [[lindex [$net getBTerms] 0] getName] ne "scan_en"} {
+    utl::error FLW 1045 "eco_fix: the falling-edge flops' scan enable does not come from scan_en"
+}
+set start [[[lindex $path 0] findITerm X] getNet]
+set target [fanout_center $falling]
+set waypoints {}
+set last [balance_location [lindex $path 0]]
+foreach inst [lrange $path 1 end] {
+    set here [balance_location $inst]
+    if {[balance_distance $here $target] + 0.250 > [balance_distance $last $target]} continue
+    lappend waypoints $here
+    set last $here
+}
+foreach iterm $falling {
+    lappend rewired [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $start
+}
+set falling_count [llength $falling]
+set loads [lmap iterm $falling { balance_pin_name $iterm }]
+foreach point [lreverse $waypoints] {
+    insert_buffer -net [$start getName] -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_16 \
+        -location [eco_fix_um [eco_fix_outside {*}$point]] -buffer_name scan_en_fall -net_name scan_en_fall_net
+    set loads [list "[[[balance_driver [[lindex $falling 0] getNet]] getInst] getName]/A"]
+    set falling [list [[[balance_driver [[lindex $falling 0] getNet]] getInst] findITerm A]]
+}
+utl::info FLW 1046 "scan_en: $falling_count falling-edge flops' pins on a chain of [llength $waypoints] buf_16 from [[lindex $path 0] getName]."
+
+# LEGALIZATION AND ROUTING
+# Detailed routing of an ECO can stop with DRT-1231, a pin without an access point on a net that
+# was not touched (run 027 stopped so at a reset pin of the frame control). The router names the pin
+# only in the log: the nets of its cell and of every cell within 5 um of it lose their wires, and the
+# routing runs again, at most four times.
+proc eco_fix_detailed_route {drc_report} {
+    set block [ord::get_db_block]
+    set log $::env(LOG_DIR)/eco_fix.log
+    set seen {}
+    for {set attempt 0} {$attempt < 5} {incr attempt} {
+        if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} return
+        if {$message ne "DRT-1231" || $attempt == 4} { error "eco_fix: detailed routing stopped: $message" }
+        after 500
+        set handle [open $log]
+        set text [read $handle]
+        close $handle
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+        if {![llength $pins]} { utl::error FLW 1057 "eco_fix: DRT-1231 without a pin in $log" }
+        set pin_name [lindex $pins end]
+        if {$pin_name in $seen} { utl::error FLW 1058 "eco_fix: $pin_name has no access point after its neighbourhood was routed again" }
+        lappend seen $pin_name
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} { utl::error FLW 1059 "eco_fix: no pin $pin_name" }
+        set box [[$iterm getInst] getBBox]
+        set x0 [expr {[$box xMin] - 5000}]
+        set x1 [expr {[$box xMax] + 5000}]
+        set y0 [expr {[$box yMin] - 5000}]
+        set y1 [expr {[$box yMax] + 5000}]
+        global_route -start_incremental
+        set nets [dict create]
+        foreach inst [$block getInsts] {
+            set other [$inst getBBox]
+            if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+            foreach pin [$inst getITerms] {
+                set net [$pin getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                dict set nets [$net getName] $net
+            }
+        }
+        dict for {name net} $nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        utl::info FLW 1060 "DRT-1231 at $pin_name: [dict size $nets] nets by it routed again."
+        global_route -end_incremental
+    }
+}
+
+proc eco_fix_legalize_route {before rewired drc_report} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ni {PLACED}} continue
+        if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    foreach name $rewired {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set touched $name $net }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    utl::info FLW 1047 "[dict size $touched] nets to route again."
+    global_route -end_incremental
+    eco_fix_detailed_route $drc_report
+}
+
+# ANTENNAS
+# Sign-off found three nets over the ratio after the repair step (run 026): two gates of buffers
+# that the repair step had put beside a violating gate, which kept the long wire ahead of them
+# (ratios 632 and 2872 against 400), and a partition pin whose buffer had been placed at the
+# partition's centre instead of its pin (5061). One diode lifts the side-area limit of a gate to
+# about 2770 and a second to about 2950 (the kit's PWL on the diode's 0.43 um2), so a violating gate
+# takes one diode by it, or two above a ratio of 6 times the limit. Above 7 times the limit, and at
+# a partition pin, the wire is shortened instead: a buffer that drives only that pin moves beside it,
+# and otherwise a buf_4 halfway along drives it.
+proc eco_fix_antenna_report {report} {
+    set violating [dict create]
+    set net_name ""
+    set pin_name ""
+    set ratio 0.0
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> net_name]} continue
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} continue
+        if {[regexp {(?:Partial|Cumulative) area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+        if {[regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> required]} {
+            if {$pin_name eq "" || $required <= 0} { utl::error FLW 1048 "eco_fix: unparsed antenna report line '$line'" }
+            set factor [expr {$ratio / $required}]
+            if {![dict exists $violating $pin_name] || [lindex [dict get $violating $pin_name] 1] < $factor} {
+                dict set violating $pin_name [list $net_name $factor]
+            }
+        }
+    }
+    close $handle
+    return $violating
+}
+
+proc eco_fix_antennas {violating round} {
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set diodes 0
+    set moved 0
+    set splits 0
+    dict for {pin_name entry} $violating {
+        lassign $entry net_name factor
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} { utl::error FLW 1049 "eco_fix: no pin $pin_name from the antenna report" }
+        set net [$iterm getNet]
+        set point [eco_fix_outside {*}[fanout_center [list $iterm]]]
+        if {$factor > 7.0 || [[[$iterm getInst] getMaster] isBlock]} {
+            set driver [balance_driver $net]
+            set gates 0
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [[$load getMTerm] getName] ne "DIODE"} { incr gates }
+            }
+            if {$driver ne "NULL" && $gates == 1 && [balance_is_buffer [[$driver getInst] getMaster]]} {
+                [$driver getInst] setLocation {*}[lmap value $point { expr {round($value)} }]
+                incr moved
+                utl::info FLW 1050 [format "Antenna %s (%.1f times the limit): its driver %s moves beside it." $pin_name $factor [[$driver getInst] getName]]
+                continue
+            }
+            if {$driver ne "NULL"} {
+                lassign [balance_location $driver] dx dy
+                set cell [expr {[$net getSigType] eq "CLOCK" ? "sky130_fd_sc_hd__clkbuf_4" : "sky130_fd_sc_hd__buf_4"}]
+                insert_buffer -net [$net getName] -load_pins [list $pin_name] -buffer_cell $cell \
+                    -location [eco_fix_um [eco_fix_outside [expr {($dx + [lindex $point 0]) / 2.0}] [expr {($dy + [lindex $point 1]) / 2.0}]]] \
+                    -buffer_name antenna_split -net_name antenna_split_net
+                incr splits
+                utl::info FLW 1051 [format "Antenna %s (%.1f times the limit): a buffer halfway drives it." $pin_name $factor]
+                continue
+            }
+        }
+        set count [expr {$factor > 6.0 ? 2 : 1}]
+        for {set k 0} {$k < $count} {incr k} {
+            set inst [odb::dbInst_create $block $diode "eco_fix_diode_${round}_[incr ::eco_fix_diode_count]"]
+            $inst setLocation {*}[lmap value $point { expr {round($value)} }]
+            $inst setPlacementStatus PLACED
+            [$inst findITerm DIODE] connect $net
+            incr diodes
+        }
+        utl::info FLW 1052 [format "Antenna %s (%.1f times the limit): %d diodes beside it." $pin_name $factor $count]
+    }
+    list $diodes $moved $splits
+}
+
+set ::eco_fix_diode_count 0
+set report $::env(REPORTS_DIR)/eco_fix_antenna.rpt
+set drc $::env(REPORTS_DIR)/eco_fix_drc.rpt
+# The repair step's leftovers go with the edits above, into one routing.
+set start_count [check_antennas -report_file $report]
+utl::info FLW 1053 "Antenna violations before the edits: $start_count"
+if {$start_count} {
+    set violating [eco_fix_antenna_report $report]
+    if {![dict size $violating]} { utl::error FLW 1054 "eco_fix: $start_count antenna violations and none parsed" }
+    lassign [eco_fix_antennas $violating 0] diodes moved splits
+    utl::info FLW 1055 "Antennas before routing: $diodes diodes, $moved drivers moved, $splits buffers."
+}
+eco_fix_legalize_route $before $rewired $drc
+for {set round 1} {$round <= 4} {incr round} {
+    set left [check_antennas -report_file $report]
+    utl::info FLW 1056 "Antenna violations after routing $round: $left"
+    if {!$left} break
+    if {$round == 4} break
+    set violating [eco_fix_antenna_report $report]
+    if {![dict size $violating]} { utl::error FLW 1054 "eco_fix: $left antenna violations and none parsed" }
+    set before_round [dict create]
+    foreach inst [$block getInsts] {
+        dict set before_round [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    global_route -start_incremental
+    lassign [eco_fix_antennas $violating $round] diodes moved splits
+    utl::info FLW 1055 "Antenna round $round: $diodes diodes, $moved drivers moved, $splits buffers."
+    eco_fix_legalize_route $before_round {} $drc
+}
+
+# FILL, SUPPLY AND RESULT
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
