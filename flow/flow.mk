@@ -164,8 +164,9 @@ top-final:
 
 # ECO on the routed top, in a flow variant of its own: extraction of the start, the structure step
 # (moves and clock pins, routed and extracted again), repair from those parasitics with incremental
-# routing of the touched nets, extraction at three corners and the last targeted fixes (eco_fix.tcl),
-# then the flow's own final report and GDS.
+# routing of the touched nets, extraction at three corners and the last targeted fixes (eco_fix.tcl,
+# run again while its detailed routing stops on a pin without access, which it lists), then the
+# flow's own final report and GDS.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/sky130hd/motril_acs/eco
 
 top-eco:
@@ -181,8 +182,13 @@ top-eco:
 	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/motril_acs/eco.tcl RUN_LOG_NAME_STEM=eco,$(TOP_WORK)/eco.log)
 	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco CORNERS="slow typical fast" run \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/motril_acs/eco_fix_extract.tcl RUN_LOG_NAME_STEM=eco_fix_extract,$(TOP_WORK)/eco_fix_extract.log)
-	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco CORNERS="slow typical fast" run \
-	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/motril_acs/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix,$(TOP_WORK)/eco_fix.log)
+	rm -f $(TOP_ECO_RESULTS)/eco_fix_access.txt
+	for attempt in 1 2 3 4; do \
+	    $(TOP_ORFS) FLOW_VARIANT=eco CORNERS="slow typical fast" run RUN_SCRIPT=$(PROJECT_ROOT)/flow/motril_acs/eco_fix.tcl \
+	        RUN_LOG_NAME_STEM=eco_fix > $(TOP_WORK)/eco_fix.log 2>&1 && break; \
+	    if [ $$attempt -lt 4 ] && grep -q "FLW-1062" $(TOP_WORK)/eco_fix.log; then continue; fi; \
+	    tail -n 40 $(TOP_WORK)/eco_fix.log; echo "FAILED: see $(TOP_WORK)/eco_fix.log"; exit 1; \
+	done
 	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,$(TOP_WORK)/eco_final.log)
 
 # Worst paths of a stage at both corners, as partition-timing.

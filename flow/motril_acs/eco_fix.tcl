@@ -320,51 +320,78 @@ foreach point [lreverse $waypoints] {
 }
 utl::info FLW 1046 "scan_en: $falling_count falling-edge flops' pins on a chain of [llength $waypoints] buf_16 from [[lindex $path 0] getName]."
 
+# LONG NEW INPUTS
+# Each antenna round routes the whole block again (30 minutes or more in run 026). The input of
+# every new buffer, and of every clock-pin buffer fed from a new net, that stands over 300 um from
+# its net's driver gets a diode beside it before the first routing.
+proc eco_fix_diode {net point name} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] $name]
+    $inst setLocation {*}[lmap value $point { expr {round($value)} }]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm DIODE] connect $net
+    return $inst
+}
+set guarded 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && !([string match clock_pin_buffer* $name] && [[$inst findITerm A] getNet] ne "NULL"
+            && [[[$inst findITerm A] getNet] getName] in $rewired)} continue
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set driver [balance_driver [$input getNet]]
+    if {$driver eq "NULL" || [balance_distance [balance_location $driver] [balance_location $inst]] <= 0.300} continue
+    eco_fix_diode [$input getNet] [eco_fix_outside {*}[balance_location $inst]] eco_fix_guard_[incr guarded]
+}
+utl::info FLW 1061 "Inputs over 300 um from their driver given a diode: $guarded."
+
 # LEGALIZATION AND ROUTING
 # Detailed routing of an ECO can stop with DRT-1231, a pin without an access point on a net that
-# was not touched (run 027 stopped so at a reset pin of the frame control). The router names the pin
-# only in the log: the nets of its cell and of every cell within 5 um of it lose their wires, and the
-# routing runs again, at most four times.
-proc eco_fix_detailed_route {drc_report} {
+# was not touched: the first runs of this step stopped so at a reset pin of the frame control, whose
+# cell and neighbours it had not moved, and the pin_access command found an access point for that
+# pin. Routing again in the same session then began with 41,719 violations and lost only about 8%
+# of them an iteration. So the router's pin, which it names only in the log, goes into
+# eco_fix_access.txt and the session stops; the flow runs the step again, and each session starts
+# by taking the wires off the nets of every cell within 5 um of a listed pin.
+set access_file $::env(RESULTS_DIR)/eco_fix_access.txt
+
+proc eco_fix_nets_near {pin_name} {
     set block [ord::get_db_block]
-    set log $::env(LOG_DIR)/eco_fix.log
-    set seen {}
-    for {set attempt 0} {$attempt < 5} {incr attempt} {
-        if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} return
-        if {$message ne "DRT-1231" || $attempt == 4} { error "eco_fix: detailed routing stopped: $message" }
-        after 500
-        set handle [open $log]
-        set text [read $handle]
-        close $handle
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-        if {![llength $pins]} { utl::error FLW 1057 "eco_fix: DRT-1231 without a pin in $log" }
-        set pin_name [lindex $pins end]
-        if {$pin_name in $seen} { utl::error FLW 1058 "eco_fix: $pin_name has no access point after its neighbourhood was routed again" }
-        lappend seen $pin_name
-        set iterm [$block findITerm $pin_name]
-        if {$iterm eq "NULL"} { utl::error FLW 1059 "eco_fix: no pin $pin_name" }
-        set box [[$iterm getInst] getBBox]
-        set x0 [expr {[$box xMin] - 5000}]
-        set x1 [expr {[$box xMax] + 5000}]
-        set y0 [expr {[$box yMin] - 5000}]
-        set y1 [expr {[$box yMax] + 5000}]
-        global_route -start_incremental
-        set nets [dict create]
-        foreach inst [$block getInsts] {
-            set other [$inst getBBox]
-            if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
-            foreach pin [$inst getITerms] {
-                set net [$pin getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                dict set nets [$net getName] $net
-            }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} { utl::error FLW 1059 "eco_fix: no pin $pin_name" }
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {[$box xMin] - 5000}]
+    set x1 [expr {[$box xMax] + 5000}]
+    set y0 [expr {[$box yMin] - 5000}]
+    set y1 [expr {[$box yMax] + 5000}]
+    set nets {}
+    foreach inst [$block getInsts] {
+        set other [$inst getBBox]
+        if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            lappend nets [$net getName]
         }
-        dict for {name net} $nets {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
-        utl::info FLW 1060 "DRT-1231 at $pin_name: [dict size $nets] nets by it routed again."
-        global_route -end_incremental
     }
+    return [lsort -unique $nets]
+}
+
+proc eco_fix_detailed_route {drc_report} {
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} return
+    if {$message ne "DRT-1231"} { error "eco_fix: detailed routing stopped: $message" }
+    after 500
+    set log $::env(LOG_DIR)/eco_fix.log
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} { utl::error FLW 1057 "eco_fix: DRT-1231 without a pin in $log" }
+    set pin_name [lindex $pins end]
+    set handle [open $::access_file a]
+    puts $handle $pin_name
+    close $handle
+    utl::error FLW 1062 "DRT-1231 at $pin_name, now listed in eco_fix_access.txt: run the step again."
 }
 
 proc eco_fix_legalize_route {before rewired drc_report} {
@@ -435,7 +462,6 @@ proc eco_fix_antenna_report {report} {
 
 proc eco_fix_antennas {violating round} {
     set block [ord::get_db_block]
-    set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
     set diodes 0
     set moved 0
     set splits 0
@@ -470,10 +496,7 @@ proc eco_fix_antennas {violating round} {
         }
         set count [expr {$factor > 6.0 ? 2 : 1}]
         for {set k 0} {$k < $count} {incr k} {
-            set inst [odb::dbInst_create $block $diode "eco_fix_diode_${round}_[incr ::eco_fix_diode_count]"]
-            $inst setLocation {*}[lmap value $point { expr {round($value)} }]
-            $inst setPlacementStatus PLACED
-            [$inst findITerm DIODE] connect $net
+            eco_fix_diode $net $point "eco_fix_diode_${round}_[incr ::eco_fix_diode_count]"
             incr diodes
         }
         utl::info FLW 1052 [format "Antenna %s (%.1f times the limit): %d diodes beside it." $pin_name $factor $count]
@@ -492,6 +515,16 @@ if {$start_count} {
     if {![dict size $violating]} { utl::error FLW 1054 "eco_fix: $start_count antenna violations and none parsed" }
     lassign [eco_fix_antennas $violating 0] diodes moved splits
     utl::info FLW 1055 "Antennas before routing: $diodes diodes, $moved drivers moved, $splits buffers."
+}
+if {[file exists $access_file]} {
+    set handle [open $access_file]
+    set listed [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach pin_name $listed {
+        set nets [eco_fix_nets_near $pin_name]
+        lappend rewired {*}$nets
+        utl::info FLW 1060 "$pin_name had no access point in an earlier session: [llength $nets] nets by it lose their wires."
+    }
 }
 eco_fix_legalize_route $before $rewired $drc
 for {set round 1} {$round <= 4} {incr round} {
