@@ -450,7 +450,15 @@ in run 026:
 * An antenna violation takes one diode beside the gate, or two above six times the limit (the
   kit's limit with a diode rises to about 2,770 and 2,950). Above seven times the limit, and at a
   partition pin, the wire is shortened instead: a buffer that drives only that pin moves beside
-  it, or a buffer halfway along drives it. The rounds check again after each routing.
+  it, or a buffer halfway along drives it. The rounds check again after each routing. Each round
+  routes the whole top again (10 to 34 iterations in run 027), so before the first routing every
+  new buffer's input that stands over 300 um from its driver gets a diode. A gate that stays over
+  its ratio after a diode gets the buffer halfway (added after run 027, where the scan data input
+  of ``reg_rdata[7]`` kept its violation through three rounds of diodes; not yet run).
+* Detailed routing of the step can stop with DRT-1231, a pin without an access point on a net it
+  did not touch; routing again in the same session then converged at about 8% of its violations
+  an iteration (run 027). The step lists the pin and stops, and the flow runs it again, taking the
+  wires off the nets within 5 um of each listed pin before the first routing.
 
 Insertion delay from ``clk_out`` to every flop, the partitions' own trees included, is limited to
 6.0 ns at ss. We plan the split below. The four partition clock pins are held within 0.1 ns of

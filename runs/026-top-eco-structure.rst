@@ -23,7 +23,8 @@ wires, and partition trunks balanced at ss only. Commit 29878f9 splits the ECO i
 
 The dev run of this ECO on run 025's start was stopped in its first antenna round, since the
 release build of the same commit runs the same scripts from a clean checkout; run 026 is that
-release build (see ``release-1.1.txt``). Its structure and repair steps did not give the same
+release build (the README's release section; it was not recorded as a release, since the top
+did not sign off). Its structure and repair steps did not give the same
 figures as the stopped dev run (77 long routes against 78, 397 hold buffers against 436), since
 the dev start was run 025's extraction of an earlier flow build.
 

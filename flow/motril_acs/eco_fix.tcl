@@ -437,7 +437,10 @@ proc eco_fix_legalize_route {before rewired drc_report} {
 # about 2770 and a second to about 2950 (the kit's PWL on the diode's 0.43 um2), so a violating gate
 # takes one diode by it, or two above a ratio of 6 times the limit. Above 7 times the limit, and at
 # a partition pin, the wire is shortened instead: a buffer that drives only that pin moves beside it,
-# and otherwise a buf_4 halfway along drives it.
+# and otherwise a buf_4 halfway along drives it. A gate that still breaks its ratio after a diode
+# of an earlier round gets the buf_4 halfway: in run 027 the scan data input of reg_rdata[7] took
+# a diode in each of three rounds and stayed over, since the diodes by the read-data registers at
+# the north edge landed away from the gate.
 proc eco_fix_antenna_report {report} {
     set violating [dict create]
     set net_name ""
@@ -471,13 +474,14 @@ proc eco_fix_antennas {violating round} {
         if {$iterm eq "NULL"} { utl::error FLW 1049 "eco_fix: no pin $pin_name from the antenna report" }
         set net [$iterm getNet]
         set point [eco_fix_outside {*}[fanout_center [list $iterm]]]
-        if {$factor > 7.0 || [[[$iterm getInst] getMaster] isBlock]} {
+        set again [expr {$pin_name in $::eco_fix_diode_pins}]
+        if {$factor > 7.0 || $again || [[[$iterm getInst] getMaster] isBlock]} {
             set driver [balance_driver $net]
             set gates 0
             foreach load [$net getITerms] {
                 if {[$load isInputSignal] && [[$load getMTerm] getName] ne "DIODE"} { incr gates }
             }
-            if {$driver ne "NULL" && $gates == 1 && [balance_is_buffer [[$driver getInst] getMaster]]} {
+            if {!$again && $driver ne "NULL" && $gates == 1 && [balance_is_buffer [[$driver getInst] getMaster]]} {
                 [$driver getInst] setLocation {*}[lmap value $point { expr {round($value)} }]
                 incr moved
                 utl::info FLW 1050 [format "Antenna %s (%.1f times the limit): its driver %s moves beside it." $pin_name $factor [[$driver getInst] getName]]
@@ -499,12 +503,14 @@ proc eco_fix_antennas {violating round} {
             eco_fix_diode $net $point "eco_fix_diode_${round}_[incr ::eco_fix_diode_count]"
             incr diodes
         }
+        lappend ::eco_fix_diode_pins $pin_name
         utl::info FLW 1052 [format "Antenna %s (%.1f times the limit): %d diodes beside it." $pin_name $factor $count]
     }
     list $diodes $moved $splits
 }
 
 set ::eco_fix_diode_count 0
+set ::eco_fix_diode_pins {}
 set report $::env(REPORTS_DIR)/eco_fix_antenna.rpt
 set drc $::env(REPORTS_DIR)/eco_fix_drc.rpt
 # The repair step's leftovers go with the edits above, into one routing.
