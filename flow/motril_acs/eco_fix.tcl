@@ -76,8 +76,11 @@ global_route -start_incremental
 # put a leaf stage and up to 750 um of wire ahead of it: the clk_corr reset and request
 # synchronizers stood 0.53 ns behind the clock's mean at ss (run 026). Such a buffer, when its
 # registers stand over 0.45 ns behind the mean (the limit is 0.5), takes the nearest net of the same
-# tree that is early enough to bring them within 0.1 ns of the mean, counting 0.2 ns a millimetre of
-# wire, and no further away than 300 um or 1.2 times the wire that feeds it now.
+# tree that brings them to between 0.35 ns before and 0.15 ns after the mean, counting 0.2 ns a
+# millimetre of wire, and no further away than 300 um or 1.2 times the wire that feeds it now. (Run
+# 027 took the nearest net that was early enough, with no lower bound: a trunk net put word_state
+# and word_frame of the digitizer capture 2.16 ns before the mean at ss, where this estimate said
+# 2.11, and hold missed by 1.63 ns from word_state[1] into a read-data register.)
 set means [dict create]
 set all_pins [all_registers -clock_pins]
 foreach clock {clk_corr clk_reg} {
@@ -134,24 +137,27 @@ foreach inst [$block getInsts] {
             if {$leaf != ($pass eq "leaf")} continue
             set distance [balance_distance [balance_location $driver] $location]
             set arrival [eco_corner_arrival [balance_pin_name $driver] $clock slow 0]
-            if {$distance > $reach || $arrival eq "" || $arrival + 0.2 * $distance > $wanted} continue
+            if {$distance > $reach || $arrival eq ""} continue
+            set expected [expr {$arrival + 0.2 * $distance}]
+            if {$expected > $wanted + 0.05 || $expected < $wanted - 0.45} continue
             if {$best eq "" || $distance < $best_distance} {
                 set best $net
                 set best_distance $distance
+                set best_expected [expr {$expected + $stage - [dict get $means $clock]}]
             }
         }
         if {$best ne ""} break
     }
     if {$best eq ""} {
-        utl::warn FLW 1034 [format "%s: %.3f ns behind the mean, and no net of its tree is early enough." [$inst getName] [expr {$late - [dict get $means $clock]}]]
+        utl::warn FLW 1034 [format "%s: %.3f ns behind the mean, and no net of its tree is in time." [$inst getName] [expr {$late - [dict get $means $clock]}]]
         continue
     }
     lappend rewired [[$input getNet] getName] [$best getName]
     $input disconnect
     $input connect $best
     incr raised
-    utl::info FLW 1035 [format "%s: %.3f ns behind the %s mean, fed from %s (%.0f um)." [$inst getName] \
-        [expr {$late - [dict get $means $clock]}] $clock [$best getName] [expr {$best_distance * 1000.0}]]
+    utl::info FLW 1035 [format "%s: %.3f ns behind the %s mean, fed from %s (%.0f um), expected at %+.3f ns." [$inst getName] \
+        [expr {$late - [dict get $means $clock]}] $clock [$best getName] [expr {$best_distance * 1000.0}] $best_expected]
 }
 utl::info FLW 1036 "Late clock-pin buffers fed from earlier nets: $raised."
 
