@@ -401,8 +401,9 @@ had 0.603 ns at ss (six of 768 over the bound).
 Open limits
 -----------
 
-Each row of ``signoff/pending`` is an open miss of the block. The figures are from run 026 (the
-ECO with its structure step, commit 29878f9, built and signed off by the release run).
+Each row of ``signoff/pending`` is an open miss of the block. The figures are from run 027 (run
+026's repaired top with the ECO's last step, commit 3c95a6a, signed off as a dev build); run 026 is
+the last release build.
 
 .. list-table::
    :header-rows: 1
@@ -411,31 +412,32 @@ ECO with its structure step, commit 29878f9, built and signed off by the release
      - Figure
      - Limit
    * - ``motril_acs:clocks``
-     - Run 026: at ss ``u_capture/word_state[0]`` stands 0.534 ns after the ``clk_corr`` mean of
-       the port registers, and 29 clock pins see more than 150 ps of slew at tt (247 ps). The test
-       modes meet their limit (1.36 ns).
+     - Run 027: ``u_capture/word_state[1]`` stands 2.16 ns before the ``clk_corr`` mean at ss
+       (2.18 ns in the test modes at ``word_frame``), clocked early by an ECO buffer fed from a
+       trunk net. Clock-pin slew at tt is met (133 ps). Run 026: 0.534 ns, 29 pins over 150 ps.
      - 0.5 ns (``clk_corr``), 1.5 ns (others), 150 ps
-   * - ``motril_acs:electrical``
-     - Run 026: one pin over the slew limit at ss, 1.627 ns, the scan enable of the ``reg_rdata[4]``
-       register. Capacitance is met.
-     - 1.5 ns, Liberty
+   * - ``motril_acs:slack``
+     - Run 027: hold -1.63 ns at ss and -0.70 ns at ff from ``u_capture/word_state[1]``, and func
+       setup -0.155 ns at ss into ``u_capture/word_frame``, from the same early clock. Run 026 met
+       both (+0.049 ns, +0.005 ns).
+     - 0 ns
    * - ``motril_acs:antenna``
-     - Run 026: three nets over their antenna ratio after the ECO, one of them at a partition's
-       ``scan_en`` pin.
+     - Run 027: one net over its ratio, the scan data input of the moved ``reg_rdata[7]``
+       register. Run 026: three nets.
      - the kit's ratios
    * - ``flat_timing``
-     - Run 026: shift-mode setup at ss misses by 0.302 ns from ``scan_en`` to the capture's
-       falling-edge flops in flat timing, whose mean clock arrival (the reference of the scan
-       input budgets) counts the partitions' registers. The partition pins stand 0.048 ns apart
-       at ff, and the insertion delay is 5.61 ns at ss.
-     - 0 ns
+     - Run 027: the hold and setup misses above, and the partition clock pins 0.144 ns apart at
+       ff. Shift and capture setup are met at ss (+0.275 ns; -0.302 ns in run 026), and the
+       insertion delay is 5.60 ns at ss.
+     - 0 ns, 0.1 ns
 
 The register port's read-data and holding registers stand under their pins on the north edge in
-run 026, so the ``reg_rdata`` outputs leave their registers through one output buffer beside the
+runs 026 and 027, so the ``reg_rdata`` outputs leave their registers through one output buffer beside the
 pin (in run 025 ``reg_rdata[4]`` crossed 1.7 mm to its pin).
 
 Setup, hold and recovery are met in all three modes at ss, tt and ff in run 025, by sign-off and
-by flat timing, so the port budgets of every mode hold. The output slew at the ``reg_rdata`` ports
+by flat timing, and in run 026 by sign-off, so the port budgets of every mode hold there. Run 027
+misses hold and one setup path inside the block (see above), not at its ports. The output slew at the ``reg_rdata`` ports
 is the one electrical figure an integrator sees at the pins.
 
 What was run

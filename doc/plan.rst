@@ -438,8 +438,13 @@ The repair step (``eco.tcl``) follows on the structure step's extraction. A last
 in run 026:
 
 * An ECO clock-pin buffer whose registers stand over 0.45 ns behind their clock's mean at ss takes
-  the nearest net of its own tree that is early enough, no further than 300 um or 1.2 times the
-  wire that feeds it now. Nets that drive only buffers come first, so that no leaf takes the load.
+  the nearest net of its own tree that brings them to between 0.35 ns before and 0.15 ns after the
+  mean by the step's estimate (0.2 ns a millimetre of new wire), no further than 300 um or 1.2
+  times the wire that feeds it now, and never a net whose tree reaches a partition's clock pin.
+  Nets that drive only buffers come first, so that no leaf takes the load. (Run 027 took the
+  nearest net early enough with no lower bound: a trunk net clocked three capture registers
+  2.16 ns early, and the partition pins moved from 0.048 to 0.144 ns apart at ff. The bounds and
+  the partition rule came after it and are not yet run.)
 * A leaf with a register clock pin over 135 ps of slew at tt: a smaller clock buffer becomes a
   clkbuf_16, and a clkbuf_16 gets a twin on its own input net for the farther half of its loads.
 * A data pin over 1.35 ns of slew at ss gets a chain of buf_8 repeaters of its own, 500 um apart,

@@ -24,3 +24,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 023,motril_acs,6_final eco,-0.24,-,-0.16,0,0,436876,31813d2,ECO with the kit extraction: hold met at ss in every mode; recovery -0.24; 1 antenna net; insertion 7.26 ns flat at ss; frozen passes
 024,motril_acs,6_final eco,0.212,-,-0.755,0,0,440075,3dfaf78,correlator clock in groups with trunks; register port clock by its pins; recovery met; global route converged on the sixth tree step; ECO clock pin buffers left hold and port skew open; insertion 6.44 ns flat at ss
 025,motril_acs,6_final eco,0.218,-,0.036,0,0,440764,8c531fb,ECO clock-pin buffers grouped within 150 um: setup hold and recovery met in every mode and corner; clock-pin slew met; port skew 0.65/1.77 ns; 32 slew pins; insertion 6.02 ns flat at ss; partition pins 0.188 ns at ff
+026,motril_acs,6_final eco,0.049,-,0.005,0,0,443004,29878f9,ECO structure step (registers under their pins; clock pins to near leaves; partition pins at ff) then repair; release build; setup and hold met; port skew 0.534/1.361 ns; 29 clock pins over 150 ps at tt; 1 slew pin; 3 antenna nets; flat shift setup -0.302 ns at ss
+027,motril_acs,6_final eco,-0.155,-,-1.630,0,0,443567,3c95a6a,ECO last step on run 026's repaired top: clock-pin slew at tt and slew at ss met; scan_en chain (flat shift setup +0.275 ns); 1 antenna net; a late clock-pin buffer fed from a trunk clocked three capture registers 2.16 ns early (port skew 2.16 ns; hold -1.63 ns; partition pins 0.144 ns at ff)

@@ -97,6 +97,18 @@ foreach clock {clk_corr clk_reg} {
     dict set means $clock [expr {$sum / $count}]
     utl::info FLW 1033 [format "Mean arrival of %s at ss: %.3f ns over %d registers." $clock [dict get $means $clock] $count]
 }
+# Nets whose tree reaches a partition's clock pin stay as they are: the structure step balanced
+# those pins at ff, and run 027 took them from 0.048 to 0.144 ns apart at ff after a late buffer
+# hung on a trunk net.
+proc eco_fix_feeds_block {net} {
+    lassign [balance_walk_all $net] nets
+    foreach below $nets {
+        foreach iterm [$below getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "lag_partition"} { return 1 }
+        }
+    }
+    return 0
+}
 set raised 0
 foreach inst [$block getInsts] {
     if {![string match clock_pin_buffer* [$inst getName]]} continue
@@ -134,7 +146,7 @@ foreach inst [$block getInsts] {
             foreach load [$net getITerms] {
                 if {[$load isInputSignal] && ![balance_is_buffer [[$load getInst] getMaster]]} { set leaf 1 }
             }
-            if {$leaf != ($pass eq "leaf")} continue
+            if {$leaf != ($pass eq "leaf") || [eco_fix_feeds_block $net]} continue
             set distance [balance_distance [balance_location $driver] $location]
             set arrival [eco_corner_arrival [balance_pin_name $driver] $clock slow 0]
             if {$distance > $reach || $arrival eq ""} continue

@@ -8,16 +8,19 @@ normalizes every finished bank by its zero lag, applies a host-loaded Van Vleck 
 Q1.15 coefficients to the host interface. A four-phase register port on its own clock, a
 level-occupancy counter and a two-stage capture bus complete the block.
 
-![Top level after its ECO, run 026: SRAM banks in the two upper rows with the integrators between them, the four partitions in the lower row, the correction unit and register file in the east band, the digitizer at mid-south, and the clock trunks from the mux drawn as thin lines](runs/026-top-eco.png)
+![Top level after its ECO, run 027: SRAM banks in the two upper rows with the integrators between them, the four partitions in the lower row, the correction unit and register file in the east band, the digitizer at mid-south, and the clock trunks from the mux drawn as thin lines](runs/027-top-eco.png)
 
 The design is not signed off. Both levels are routed to GDS. The partition passes sign-off; the
 top, after its ECO stage, ends in FAIL. Run 026 (commit 29878f9, the ECO with its structure step,
 built from a clean checkout) meets setup and hold in all three modes at ss, tt and ff, the
-test-mode port skew and the capacitance limits; its clocks, electrical and antenna checks miss
-(see below). The misses are listed in `signoff/pending`. The RTL is frozen at commit 6e27eb9 (see
-the plan's RTL freeze section). Release 1.0 is commit 3dfaf78 (see below and `doc/release.rst`).
-Run 026's figures come from the sign-off of that build; the rows of the table below that name run
-025 were not measured again on run 026.
+test-mode port skew and the capacitance limits; its clocks, electrical and antenna checks miss.
+Run 027 adds the ECO's last step (`eco_fix.tcl`, commit 3c95a6a) on run 026's repaired top: it
+meets clock-pin slew at tt, slew at ss and flat shift setup at ss, and leaves one antenna net, but
+one of its edits clocked three capture registers 2.16 ns early, so port skew, hold and one setup
+path fail (see below; the rule is mended in the scripts and not yet rerun). The misses are listed
+in `signoff/pending`. The RTL is frozen at commit 6e27eb9 (see the plan's RTL freeze section).
+Release 1.0 is commit 3dfaf78 (see below and `doc/release.rst`). Rows of the table below name the
+run that measured them; run 027 was measured by a full sign-off of its dev build.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -31,46 +34,50 @@ Run 026's figures come from the sign-off of that build; the rows of the table be
 | `lag_partition` setup and hold, ss and ff, extracted | 0 ns | +0.109 ns, +0.087 ns | release run | 3dfaf78 |
 | `lag_partition` die area | at most 280,000 um2 | 277,910 um2 | release run | 3dfaf78 |
 | `lag_partition` static IR drop | 1% | 0.008% | runs/017 | 83053a4 |
-| `motril_acs` sign-off, three modes, after the ECO | SIGNOFF PASS | SIGNOFF FAIL with the release bars: 30 passed; antenna, clocks and electrical failed | runs/026 | 29878f9 |
-| `motril_acs` setup, ss / tt / ff, every mode | 0 ns | met, worst +0.049 ns (shift, ss); func +0.155 ns at ss | runs/026 | 29878f9 |
-| `motril_acs` hold, ss / tt / ff, every mode | 0 ns | met, worst +0.005 ns (ff) | runs/026 | 29878f9 |
-| Antenna, after the ECO | no net over | 3 nets over (0 in run 025) | runs/026 | 29878f9 |
+| `motril_acs` sign-off, three modes, after the ECO | SIGNOFF PASS | SIGNOFF FAIL with the release bars: 28 passed; antenna, slack, clocks, electrical (its pending row only) and record failed (run 026: 30 passed; antenna, clocks, electrical failed) | runs/027 | 3c95a6a |
+| `motril_acs` setup, ss / tt / ff, every mode | 0 ns | -0.155 ns (func, ss, into `u_capture/word_frame`); shift and capture +0.573 ns at ss (run 026: met, +0.049 ns) | runs/027 | 3c95a6a |
+| `motril_acs` hold, ss / tt / ff, every mode | 0 ns | -1.630 ns at ss, -0.703 ns at ff, from `u_capture/word_state[1]` (run 026: met, +0.005 ns) | runs/027 | 3c95a6a |
+| Antenna, after the ECO | no net over | 1 net over (3 in run 026, 0 in run 025) | runs/027 | 3c95a6a |
 | Recovery, capture mode, `corr_rst_n` to the capture registers | 0 ns | met (-0.24 ns in run 023) | runs/025 | 8c531fb |
-| Port skew, clk_corr / test modes, ss | 0.5 ns / 1.5 ns | 0.534 ns / 1.361 ns | runs/026 | 29878f9 |
-| Clock-pin slew at tt | 150 ps | 29 pins over, 247 ps worst (0 in run 025) | runs/026 | 29878f9 |
-| Slew at ss | 1.5 ns | 1 pin over, 1.627 ns (32 pins and 2.71 ns in run 025) | runs/026 | 29878f9 |
-| Capacitance at ss | Liberty | met (7 hold buffers over in run 025) | runs/026 | 29878f9 |
-| Insertion delay from `clk_out` (flat) | 6.0 ns | 5.61 ns at ss, 2.08 ns at ff | runs/026 | 29878f9 |
-| Partition clock pins, flat, ff | within 0.1 ns | 0.048 ns | runs/026 | 29878f9 |
-| Flat timing, every mode, ss and ff | 0 ns | met except shift setup at ss, -0.302 ns (`scan_en` to the capture's falling-edge flops) | runs/026 | 29878f9 |
-| SRAM read catch, flat | within 0.5 ns of the SRAM | -0.099 ns at ss (the latest catch register is clocked before its SRAM) | runs/026 | 29878f9 |
+| Port skew, clk_corr / test modes, ss | 0.5 ns / 1.5 ns | 2.159 ns / 2.176 ns, three capture registers clocked early (run 026: 0.534 / 1.361 ns) | runs/027 | 3c95a6a |
+| Clock-pin slew at tt | 150 ps | met, 133 ps worst (run 026: 29 pins over, 247 ps) | runs/027 | 3c95a6a |
+| Slew at ss | 1.5 ns | met, 0.836 ns worst (run 026: 1 pin over, 1.627 ns) | runs/027 | 3c95a6a |
+| Capacitance at ss | Liberty | met (7 hold buffers over in run 025) | runs/027 | 3c95a6a |
+| Insertion delay from `clk_out` (flat) | 6.0 ns | 5.595 ns at ss, 2.075 ns at ff (run 026: 5.61 / 2.08 ns) | runs/027 | 3c95a6a |
+| Partition clock pins, flat, ff | within 0.1 ns | 0.144 ns (run 026: 0.048 ns) | runs/027 | 3c95a6a |
+| Flat timing, every mode, ss and ff | 0 ns | shift and capture setup met at ss (+0.275 ns) and ff; func setup -0.155 ns at ss; hold -1.630 ns at ss and -0.703 ns at ff in every mode (run 026: met except shift setup at ss, -0.302 ns) | runs/027 | 3c95a6a |
+| SRAM read catch, flat | within 0.5 ns of the SRAM | -0.099 ns at ss, as in run 026 (the latest catch register is clocked before its SRAM) | runs/027 | 3c95a6a |
 | Capture bus stages, final netlist | exactly 2 | 2 on all 72 bits | runs/025 | 8c531fb |
 | Scan shift through every chain | all pass | partition 4 chains, top 8 chains pass | runs/025 | 8c531fb |
 | Four-state simulation, control outputs after reset | no unknown | 0 errors in 600 cycles | runs/025 | 8c531fb |
 | Top die area | at most 5,350,000 um2 | 5,332,242 um2 (2,908.6 x 1,833.3 um, 1.59:1) | runs/025 | 8c531fb |
 | Top utilization by the plan's definition | 46% at start | 48.7% final | runs/025 | 8c531fb |
 | Channels between partitions | at most 30 um | 29.9 um | runs/025 | 8c531fb |
-| Static IR drop, fed at the met5 strap ends and the VDDA pins | 2% top, 3% with the partition | VDD 0.56%, VSS 0.52%, VDDA under 0.01%; partition 0.008% | runs/026 | 29878f9 |
-| Power at tt | estimate | 220.0 mW (191.5 mW of it the macros' stated figures) | runs/026 | 29878f9 |
-| Top DRC and LVS | clean | both clean (partitions, SRAMs and the digitizer as black boxes; density not checked) | runs/026 | 29878f9 |
-| ECO held to the flow's layout (frozen) | no change of ports, logic, pins, outline | 0 changes of ports, logic, pins, pin order and outline | runs/026 | 29878f9 |
+| Static IR drop, fed at the met5 strap ends and the VDDA pins | 2% top, 3% with the partition | VDD 0.56%, VSS 0.52%, VDDA under 0.01%; partition 0.008% | runs/027 | 3c95a6a |
+| Power at tt | estimate | 220.0 mW (191.5 mW of it the macros' stated figures) | runs/027 | 3c95a6a |
+| Top DRC and LVS | clean | both clean (partitions, SRAMs and the digitizer as black boxes; density not checked) | runs/027 | 3c95a6a |
+| ECO held to the flow's layout (frozen) | no change of ports, logic, pins, outline | 0 changes of ports, logic, pins, pin order and outline | runs/027 | 3c95a6a |
 
 Open at the top (all listed in `signoff/pending`):
 
-- Port skew (run 026): `u_capture/word_state[0]` stands 0.534 ns after the `clk_corr` mean at ss
-  (limit 0.5). The test modes meet theirs (1.36 ns against 1.5) now that the ECO moves the
-  register port's read-data and holding registers under their pins.
-- Clock-pin slew at tt (run 026): 29 pins over 150 ps, 247 ps at worst. The ECO hangs a slow pin on
-  the nearest leaf of its clock within 200 um and does not check that leaf's slew afterwards.
-- Antenna (run 026): three nets over their ratio after the ECO's antenna rounds, one of them a
-  partition's `scan_en` pin.
-- Slew (run 026): one pin, 1.627 ns at ss, the scan enable of a moved read-data register.
-- Flat timing (run 026): shift-mode setup at ss misses by 0.302 ns from `scan_en` to the
-  capture's falling-edge flops. The scan inputs are budgeted from the mean clock arrival, which in
-  flat timing counts the partitions' registers; the ECO's stages that balance the partition pins at
-  ff moved that mean later at ss. Sign-off, which reads the partitions' views, meets the same path
-  by 0.049 ns. The partition pins now stand 0.048 ns apart at ff, and the insertion delay is 5.61 ns
-  at ss.
+- Port skew, hold and one setup path (run 027): the ECO's last step fed the clock buffer of
+  `u_capture/word_state[0..1]` and `word_frame` from a trunk net, the nearest net early enough,
+  and clocked them 2.16 ns before the `clk_corr` mean at ss (limit 0.5 ns; 2.18 ns in the test
+  modes, limit 1.5). Hold then misses by 1.63 ns at ss (0.70 ns at ff) from `word_state[1]` into
+  the read-data registers' scan inputs, and func setup by 0.155 ns into `word_frame`. The rule now
+  takes only a net that brings the registers to within 0.35 ns before and 0.15 ns after the mean
+  and never a net whose tree reaches a partition; a probe of its edits on the same input picks a
+  group net 0.12 ns before the mean for that buffer. It has not been rerun.
+- Antenna (run 027): one net, the scan data input of the moved `reg_rdata[7]` register, kept its
+  violation through three rounds of diodes (7,171 against 5,747). The step now gives such a gate a
+  buffer halfway instead; not yet run.
+- Flat timing (run 027): the hold and setup misses above, and the partition clock pins 0.144 ns
+  apart at ff (limit 0.1; 0.048 ns in run 026), after that buffer hung on a partition's trunk.
+  Shift setup at ss, missed by 0.302 ns in run 026, is met (+0.275 ns) with the new `scan_en`
+  chain to the capture's falling-edge flops.
+
+Met in run 027 that run 026 missed: clock-pin slew at tt (133 ps worst), slew at ss (0.836 ns
+worst) and flat shift setup at ss.
 
 Release 1.0 is commit 3dfaf78, built by `make release` from a clean checkout and an empty build
 folder on 2026-12-26 (193 minutes from 01:19 to 04:32 UTC, the partition flow on 4 threads and the top on 8). The partition
