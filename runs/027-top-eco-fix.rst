@@ -124,3 +124,17 @@ rule, listed each buffer's candidate nets: ``clock_pin_buffer6537`` would take
 buffer the same group net as in run 027 (0.31 ns before), and the correction table group's buffer
 none (its nearest candidates are 0.6 to 2.0 ns early; its registers met the limit in run 026). A
 rerun of the step has not been made.
+
+Own checks (``make -k own-checks`` on the same build, 17:09 to 17:23 UTC): flat timing failed;
+insertion, capture bus, scan shift at both levels, four-state and utilization passed.
+
+* Flat timing: shift and capture setup met at ss (+0.275 ns; run 026: -0.302 ns in shift) and at
+  ff; func setup -0.155 ns at ss; hold -1.630 ns at ss and -0.703 ns at ff in every mode, from
+  ``u_capture/word_state[1]``; partition clock pins 0.144 ns apart at ff (run 026: 0.048 ns),
+  since ``clk_corr_trunk_17_net4481``, the net the late buffer took, feeds a partition's trunk.
+* SRAM read catch: -0.099 ns at ss, as in run 026.
+* Insertion from ``clk_out``: 5.595 ns at ss and 2.075 ns at ff (shortest 2.448 ns at ss, the
+  early capture registers).
+* Utilization 48.7% by the plan's definition.
+
+``make flat-reports`` on the same build: excerpt in ``027-flat-reports.txt``.
