@@ -444,7 +444,10 @@ in run 026:
   Nets that drive only buffers come first, so that no leaf takes the load. (Run 027 took the
   nearest net early enough with no lower bound: a trunk net clocked three capture registers
   2.16 ns early, and the partition pins moved from 0.048 to 0.144 ns apart at ff. The bounds and
-  the partition rule came after it and are not yet run.)
+  the partition rule came after it and are not yet run.) Not yet handled: a late register with no
+  net of its tree in the window near it (``u_capture/word_state[0]`` in the east band, run 028),
+  and hold on the paths that a register launches once its clock comes earlier; the step has no
+  hold repair.
 * A leaf with a register clock pin over 135 ps of slew at tt: a smaller clock buffer becomes a
   clkbuf_16, and a clkbuf_16 gets a twin on its own input net for the farther half of its loads.
 * A data pin over 1.35 ns of slew at ss gets a chain of buf_8 repeaters of its own, 500 um apart,
