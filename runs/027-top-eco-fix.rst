@@ -113,17 +113,20 @@ What moved the figures:
   ``word_frame``) from ``clk_corr_trunk_17_net4481``, the nearest net early enough with no lower
   bound on its arrival: those registers moved from 0.53 ns after the clock's mean to 2.16 ns
   before it, which breaks their port skew, setup into ``word_frame`` and hold out of
-  ``word_state[1]``. The two other buffers it fed from earlier nets (the reset and request
-  synchronizers at the west edge, and a correction table group) came within the limit.
+  ``word_state[1]``. It also fed ``clock_pin_buffer6539``, the buffer of ``word_state[0]`` alone
+  (which stands in the east band), from a trunk net of the correction table gate (1.98 ns early by
+  the step's estimate), and the synchronizers' buffer at the west edge from the integ0 group's
+  net, which came within the limit.
 
 After run 027 the step takes a net only if it brings the registers to between 0.35 ns before and
 0.15 ns after the mean by its estimate (which said 2.11 ns before the mean for the trunk net that
 sign-off measured at 2.16). A probe of the step's edits on the same input, stopped after that
 rule, listed each buffer's candidate nets: ``clock_pin_buffer6537`` would take
 ``clknet_0_clk_corr_group_capture_net4431`` (195 um, 0.12 ns before the mean), the synchronizers'
-buffer the same group net as in run 027 (0.31 ns before), and the correction table group's buffer
-none (its nearest candidates are 0.6 to 2.0 ns early; its registers met the limit in run 026). A
-rerun of the step has not been made.
+buffer the same group net as in run 027 (0.31 ns before), and ``word_state[0]``'s buffer none
+(its nearest candidates are 0.6 to 2.0 ns early), which leaves that register 0.53 ns behind the
+mean as in run 026. A rerun of the step has not been made; run 028 probes the first of these
+choices on run 027's layout.
 
 Own checks (``make -k own-checks`` on the same build, 17:09 to 17:23 UTC): flat timing failed;
 insertion, capture bus, scan shift at both levels, four-state and utilization passed.
