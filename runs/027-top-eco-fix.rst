@@ -109,7 +109,7 @@ What moved the figures:
 * The slew leaves' clkbuf_16 and twins took every clock pin under 150 ps at tt.
 * The repeater chains took the last slew pin away.
 * The ``scan_en`` chain took shift setup at ss from +0.049 to +0.573 ns.
-* The late-buffer rule fed ``clock_pin_buffer6537`` (``u_capture/word_state[0..1]`` and
+* The late-buffer rule fed ``clock_pin_buffer6537`` (``u_capture/word_state[1]`` and
   ``word_frame``) from ``clk_corr_trunk_17_net4481``, the nearest net early enough with no lower
   bound on its arrival: those registers moved from 0.53 ns after the clock's mean to 2.16 ns
   before it, which breaks their port skew, setup into ``word_frame`` and hold out of

@@ -60,9 +60,9 @@ run that measured them; run 027 was measured by a full sign-off of its dev build
 
 Open at the top (all listed in `signoff/pending`):
 
-- Port skew, hold and one setup path (run 027): the ECO's last step fed the clock buffer of
-  `u_capture/word_state[0..1]` and `word_frame` from a trunk net, the nearest net early enough,
-  and clocked them 2.16 ns before the `clk_corr` mean at ss (limit 0.5 ns; 2.18 ns in the test
+- Port skew, hold and one setup path (run 027): the ECO's last step fed the clock-pin buffers of
+  `u_capture/word_state[0]`, `word_state[1]` and `word_frame` from trunk nets, the nearest nets
+  early enough, and clocked them up to 2.16 ns before the `clk_corr` mean at ss (limit 0.5 ns; 2.18 ns in the test
   modes, limit 1.5). Hold then misses by 1.63 ns at ss (0.70 ns at ff) from `word_state[1]` into
   the read-data registers' scan inputs, and func setup by 0.155 ns into `word_frame`. The rule now
   takes only a net that brings the registers to within 0.35 ns before and 0.15 ns after the mean
