@@ -443,8 +443,9 @@ in run 026:
   times the wire that feeds it now, and never a net whose tree reaches a partition's clock pin.
   Nets that drive only buffers come first, so that no leaf takes the load. (Run 027 took the
   nearest net early enough with no lower bound: a trunk net clocked three capture registers
-  2.16 ns early, and the partition pins moved from 0.048 to 0.144 ns apart at ff. The bounds and
-  the partition rule came after it and are not yet run.) Not yet handled: a late register with no
+  2.16 ns early. The partition pins moved from 0.048 to 0.144 ns apart at ff in the same run, for
+  a cause not yet found; the partition rule is a precaution. The bounds and the partition rule
+  came after it and are not yet run.) Not yet handled: a late register with no
   net of its tree in the window near it (``u_capture/word_state[0]`` in the east band, run 028),
   and hold on the paths that a register launches once its clock comes earlier; the step has no
   hold repair.

@@ -133,8 +133,9 @@ insertion, capture bus, scan shift at both levels, four-state and utilization pa
 
 * Flat timing: shift and capture setup met at ss (+0.275 ns; run 026: -0.302 ns in shift) and at
   ff; func setup -0.155 ns at ss; hold -1.630 ns at ss and -0.703 ns at ff in every mode, from
-  ``u_capture/word_state[1]``; partition clock pins 0.144 ns apart at ff (run 026: 0.048 ns),
-  since ``clk_corr_trunk_17_net4481``, the net the late buffer took, feeds a partition's trunk.
+  ``u_capture/word_state[1]``; partition clock pins 0.144 ns apart at ff (run 026: 0.048 ns):
+  ``u_part3/clk`` came 0.10 ns earlier at ff (1.400 against 1.502 ns). The cause is not yet
+  found; run 028, with the capture buffer off its trunk net, read 0.154 ns.
 * SRAM read catch: -0.099 ns at ss, as in run 026.
 * Insertion from ``clk_out``: 5.595 ns at ss and 2.075 ns at ff (shortest 2.448 ns at ss, the
   early capture registers).

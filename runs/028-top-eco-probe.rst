@@ -10,7 +10,10 @@ flow's final report and GDS followed. The script was a one-off in the build fold
 committed; ``make`` does not rebuild this layout.
 
 Sign-off (``signoff run signoff/motril_acs.toml --release -j 8 --out build/signoff/motril_acs_028``,
-from 17:25 UTC at commit 6ea87f7):
+17:25 to 17:51 UTC, at commit 6ea87f7)::
+
+    SIGNOFF FAIL motril_acs (not signed off): 29 passed; failed: antenna, slack, clocks, record; not applicable: faults
+
 
 * Setup at ss: func +0.160 ns (run 027: -0.155 ns), shift and capture +0.573 ns.
 * Hold: -0.968 ns at ss and -0.469 ns at ff in every mode (run 027: -1.630 / -0.703 ns), from
@@ -33,3 +36,8 @@ What it shows:
   ``word_state[0]`` into a Van Vleck entry's scan input, -0.97 ns at ss with that register 1.94 ns
   early. The step makes no hold repair after its clock edits; one is needed once it moves a clock
   earlier.
+
+Flat timing (``scripts/flat_sta.py timing`` in each mode on this sign-off's netlist and
+parasitics): hold -0.968 ns at ss and -0.469 ns at ff in every mode; the partition clock pins
+stand 0.154 ns apart at ff (run 027: 0.144 ns), so the capture buffer's trunk feed was not what
+moved ``u_part3/clk``.

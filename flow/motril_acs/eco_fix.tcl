@@ -98,8 +98,8 @@ foreach clock {clk_corr clk_reg} {
     utl::info FLW 1033 [format "Mean arrival of %s at ss: %.3f ns over %d registers." $clock [dict get $means $clock] $count]
 }
 # Nets whose tree reaches a partition's clock pin stay as they are: the structure step balanced
-# those pins at ff, and run 027 took them from 0.048 to 0.144 ns apart at ff after a late buffer
-# hung on a trunk net.
+# those pins at ff. (In run 027 they moved from 0.048 to 0.144 ns apart at ff, u_part3 0.10 ns
+# earlier, for a cause not yet found; this rule is a precaution.)
 proc eco_fix_feeds_block {net} {
     lassign [balance_walk_all $net] nets
     foreach below $nets {
