@@ -67,7 +67,8 @@ Open at the top (all listed in `signoff/pending`):
   the read-data registers' scan inputs, and func setup by 0.155 ns into `word_frame`. The rule now
   takes only a net that brings the registers to within 0.35 ns before and 0.15 ns after the mean
   and never a net whose tree reaches a partition; a probe of its edits on the same input picks a
-  group net 0.12 ns before the mean for that buffer. It has not been rerun. A probe on run 027's
+  group net 0.12 ns before the mean for the buffer of `word_state[1]` and `word_frame`. It has not
+  been rerun. A probe on run 027's
   layout with that one feed changed (run 028, not a flow run) met func setup (+0.160 ns) but still
   missed hold by 0.97 ns at ss: `word_state[0]`, on a clock-pin buffer of its own in the east band,
   was fed from another trunk net (1.94 ns early), and the mended rule finds no net in its window
