@@ -65,6 +65,7 @@ proc eco_fix_outside {x y} {
 proc eco_fix_um {point} { lmap value $point { ord::dbu_to_microns [expr {round($value)}] } }
 
 remove_fillers
+file delete -force $::env(REPORTS_DIR)/eco_fix_cells.txt
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -503,12 +504,65 @@ proc eco_fix_drc_count {drc_report} {
     return $count
 }
 
-# Detailed routing in calls of at most 40 iterations. Run 029's first routing held one met1 spacing
-# violation from its 31st iteration on, and its 49th iteration ran over 35 minutes without ending
-# it; a new call starts again from small windows around what is left.
+# Nets to route again around what a detailed routing call left: the nets that the DRC report
+# names and those of every cell within 1 um of a violation's box. Clock nets that reach a
+# partition's clock pin are kept (see the late clock-pin buffers above).
+proc eco_fix_drc_nets {drc_report} {
+    set block [ord::get_db_block]
+    set handle [open $drc_report]
+    set text [read $handle]
+    close $handle
+    set names {}
+    set boxes {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+            foreach source [regexp -all -inline {\S+} $sources] {
+                if {[regexp {^net:(.+)$} $source -> name]} { lappend names $name }
+            }
+        } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }]
+        } elseif {[regexp {^violation type:} $line]} {
+        } elseif {[string trim $line] ne ""} {
+            utl::warn FLW 1071 "eco_fix: unparsed DRC report line '$line'"
+        }
+    }
+    if {[llength $boxes] != [eco_fix_drc_count $drc_report]} {
+        utl::error FLW 1072 "eco_fix: [llength $boxes] boxes for [eco_fix_drc_count $drc_report] violations in $drc_report"
+    }
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        foreach inst [$block getInsts] {
+            set other [$inst getBBox]
+            if {[$other xMax] < $x0 - 1000 || [$other xMin] > $x1 + 1000 || [$other yMax] < $y0 - 1000 || [$other yMin] > $y1 + 1000} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+            }
+        }
+    }
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { utl::error FLW 1073 "eco_fix: no net $name from $drc_report" }
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getSigType] eq "CLOCK" && [eco_fix_feeds_block $net]} {
+            utl::warn FLW 1074 "Clock net $name at a routing violation reaches a partition's clock pin: its wires stay."
+            continue
+        }
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Detailed routing in calls: the first of at most 34 iterations, later ones of at most 12, up to
+# four calls while the DRC report lists violations. Run 029's first routing held one met1 spacing
+# violation (net u_frame_control/_0591_ at a nor2 input) from its 31st iteration on, and its 49th
+# iteration ran over 35 minutes; a second call held it too, and run 030's second routing held one
+# violation for 16 iterations. Between calls the wires of the nets at each violation are taken off
+# and routed anew, which changes their access and paths instead of repairing in the same windows.
 proc eco_fix_detailed_route {drc_report} {
-    for {set call 1} {$call <= 3} {incr call} {
-        if {[catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 40} message]} {
+    for {set call 1} {$call <= 4} {incr call} {
+        set end_iter [expr {$call == 1 ? 34 : 12}]
+        if {[catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $end_iter} message]} {
             if {$message ne "DRT-1231"} { error "eco_fix: detailed routing stopped: $message" }
             after 500
             set log $::env(LOG_DIR)/eco_fix.log
@@ -526,8 +580,16 @@ proc eco_fix_detailed_route {drc_report} {
         set left [eco_fix_drc_count $drc_report]
         if {!$left} return
         utl::warn FLW 1067 "Detailed routing call $call ended with $left violations."
+        if {$call == 4} break
+        set nets [eco_fix_drc_nets $drc_report]
+        global_route -start_incremental
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental
+        utl::info FLW 1070 "[llength $nets] nets at the violations routed anew: [lmap net $nets { $net getName }]"
     }
-    utl::warn FLW 1069 "Detailed routing left [eco_fix_drc_count $drc_report] violations after three calls."
+    utl::warn FLW 1069 "Detailed routing left [eco_fix_drc_count $drc_report] violations after four calls."
 }
 
 proc eco_fix_legalize_route {before rewired drc_report} {
@@ -564,6 +626,16 @@ proc eco_fix_legalize_route {before rewired drc_report} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     utl::info FLW 1047 "[dict size $touched] nets to route again."
+    # Where the new, moved and resized cells landed, for reading a routing violation by them.
+    set handle [open $::env(REPORTS_DIR)/eco_fix_cells.txt a]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        set box [$inst getBBox]
+        puts $handle [format "%s %s %.3f %.3f %.3f %.3f" $name [[$inst getMaster] getName] \
+            {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]]
+    }
+    close $handle
     global_route -end_incremental
     eco_fix_detailed_route $drc_report
 }
