@@ -65,3 +65,15 @@ late-buffer rule to 0 violations in 31 iterations.
 
 Status when this record was written (23:25 UTC): the second call was still running. No sign-off of
 run 029 has been made, and its figures are not in the README's table.
+
+End: the run was stopped at 23:36 UTC when the session ended, in the second call's 14th iteration
+with 2 violations. It made no result and no sign-off.
+
+Read afterwards (next session, from run 026's repaired layout and the cell list of run 031, which
+makes the same edits on the same input): the violation's box lies at the left edge of
+``u_frame_control/_3418_`` (a nor2_1 whose input B is on ``_0591_``), in a row packed with logic and
+diodes. No cell that the step adds, moves or resizes lands within 20 um of it; the nearest are a
+slow-pin repeater (21 um) and the 49 nets around ``integ_level_q[63]`` that the step routes again
+after an earlier DRT-1231 (17 to 23 um). So the violation comes from routing in that neighbourhood,
+not from a placement. Commit 05859c2 takes the wires off the nets at each violation left after a
+routing call and routes them anew; run 031 repeats this run with it.

@@ -60,3 +60,7 @@ to 60 in its first round with 575 diodes, so it may be the better first round fo
 Status when this record was written (23:25 UTC): the second routing stood at 1 violation from its
 17th iteration on. No sign-off of run 030 has been made, and its figures are not in the README's
 table.
+
+End: the run was stopped at 23:36 UTC when the session ended, with the second routing at 1
+violation. It made no result and no sign-off. Run 032 repeats its last step, from the same repaired
+layout, with the routing of commit 05859c2.

@@ -26,5 +26,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 025,motril_acs,6_final eco,0.218,-,0.036,0,0,440764,8c531fb,ECO clock-pin buffers grouped within 150 um: setup hold and recovery met in every mode and corner; clock-pin slew met; port skew 0.65/1.77 ns; 32 slew pins; insertion 6.02 ns flat at ss; partition pins 0.188 ns at ff
 026,motril_acs,6_final eco,0.049,-,0.005,0,0,443004,29878f9,ECO structure step (registers under their pins; clock pins to near leaves; partition pins at ff) then repair; release build; setup and hold met; port skew 0.534/1.361 ns; 29 clock pins over 150 ps at tt; 1 slew pin; 3 antenna nets; flat shift setup -0.302 ns at ss
 027,motril_acs,6_final eco,-0.155,-,-1.630,0,0,443567,3c95a6a,ECO last step on run 026's repaired top: clock-pin slew at tt and slew at ss met; scan_en chain (flat shift setup +0.275 ns); 1 antenna net; a late clock-pin buffer fed from a trunk clocked three capture registers 2.16 ns early (port skew 2.16 ns; hold -1.63 ns; partition pins 0.144 ns at ff)
-029,motril_acs,eco_fix routing,-,-,-,-,-,-,86701e6,ECO last step with the arrival window and hold floor (delay cells for word_state[0]) on run 026's repaired top; first try stopped in a one-violation routing tail (iteration 49 over 35 min); second try with 40-iteration calls holds the same met1 spacing violation; unfinished
-030,motril_acs,eco_fix routing,-,-,-,-,-,-,9ddda97,repair step without antenna rounds (58 min against 229; same routing; 110 violations left) then the last step: first routing clean in 31 iterations; 57 antenna violations after it; unfinished
+029,motril_acs,eco_fix routing,-,-,-,-,-,-,86701e6,ECO last step with the arrival window and hold floor (delay cells for word_state[0]) on run 026's repaired top; first try stopped in a one-violation routing tail (iteration 49 over 35 min); second try with 40-iteration calls holds the same met1 spacing violation; stopped at session end, no result
+030,motril_acs,eco_fix routing,-,-,-,-,-,-,9ddda97,repair step without antenna rounds (58 min against 229; same routing; 110 violations left) then the last step: first routing clean in 31 iterations; 57 antenna violations after it; second routing held 1 violation; stopped at session end, no result
