@@ -560,6 +560,7 @@ proc eco_fix_drc_nets {drc_report} {
 # violation for 16 iterations. Between calls the wires of the nets at each violation are taken off
 # and routed anew, which changes their access and paths instead of repairing in the same windows.
 proc eco_fix_detailed_route {drc_report} {
+    set previous ""
     for {set call 1} {$call <= 4} {incr call} {
         set end_iter [expr {$call == 1 ? 34 : 12}]
         if {[catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $end_iter} message]} {
@@ -580,6 +581,17 @@ proc eco_fix_detailed_route {drc_report} {
         set left [eco_fix_drc_count $drc_report]
         if {!$left} return
         utl::warn FLW 1067 "Detailed routing call $call ended with $left violations."
+        # Run 031 routed the nets at its one violation anew three times in each of its three
+        # routings, and every call ended with one violation on the same net whose box gave the
+        # same five nets: a call that leaves the report of the call before it ends the routing.
+        set handle [open $drc_report]
+        set text [read $handle]
+        close $handle
+        if {$text eq $previous} {
+            utl::warn FLW 1075 "Routing the nets at the violations anew left the same $left violations."
+            break
+        }
+        set previous $text
         if {$call == 4} break
         set nets [eco_fix_drc_nets $drc_report]
         global_route -start_incremental
@@ -589,7 +601,7 @@ proc eco_fix_detailed_route {drc_report} {
         global_route -end_incremental
         utl::info FLW 1070 "[llength $nets] nets at the violations routed anew: [lmap net $nets { $net getName }]"
     }
-    utl::warn FLW 1069 "Detailed routing left [eco_fix_drc_count $drc_report] violations after four calls."
+    utl::warn FLW 1069 "Detailed routing left [eco_fix_drc_count $drc_report] violations after $call calls."
 }
 
 proc eco_fix_legalize_route {before rewired drc_report} {
