@@ -454,7 +454,9 @@ in run 026:
   of wire against 0.25 pF before and brought ``u_part3/clk`` 0.10 ns earlier at ff; the partition
   pins went from 0.048 to 0.144 ns apart. Read from both runs' sign-off parasitics.) A register
   whose paths leave no room is left and listed: ``access_rdata[4]`` (0.51 ns behind by the step's
-  measure, setup 0.22 ns at ss). The rule as it stands is runs 029 and 030, neither signed off yet.
+  measure, setup 0.22 ns at ss). Run 031 signed off with the rule: ``word_state[0]`` at +0.242 ns,
+  ``word_state[1]`` and ``word_frame`` at +0.261 ns, the synchronizers at +0.163 ns, and clk_corr port
+  skew 0.415 ns at ss.
 * A leaf with a register clock pin over 135 ps of slew at tt: a smaller clock buffer becomes a
   clkbuf_16, and a clkbuf_16 gets a twin on its own input net for the farther half of its loads.
 * A data pin over 1.35 ns of slew at ss gets a chain of buf_8 repeaters of its own, 500 um apart,
@@ -469,11 +471,16 @@ in run 026:
   routes the whole top again (10 to 34 iterations in run 027), so before the first routing every
   new buffer's input that stands over 300 um from its driver gets a diode. A gate that stays over
   its ratio after a diode gets the buffer halfway (added after run 027, where the scan data input
-  of ``reg_rdata[7]`` kept its violation through three rounds of diodes; not yet run). Since run
-  030 the first routing also takes the repair step's leftovers (108 in run 030).
-* Detailed routing runs in calls of at most 40 iterations, up to three calls while the DRC report
-  lists violations: run 029's first routing held one met1 spacing violation from its 31st
-  iteration, and its 49th iteration ran over 35 minutes without clearing it.
+  of ``reg_rdata[7]`` kept its violation through three rounds of diodes; in run 031 it took
+  ``reg_rdata[31]``'s data input, after which no violation was left). Since run 030 the first
+  routing also takes the repair step's leftovers (108 in run 030).
+* Detailed routing runs in calls, the first of at most 34 iterations and later ones of at most 12,
+  up to four while the DRC report lists violations; between calls the wires of the nets at each
+  violation (named in the report, or on a cell within 1 um of its box) are taken off and routed
+  anew, and a call that leaves the same report as the one before it ends the routing. Run 029's
+  first routing held one met1 spacing violation from its 31st iteration, and its 49th iteration
+  ran over 35 minutes without clearing it; run 031 kept the same violation through every call,
+  and sign-off's DRC and routing check found none there.
 * Detailed routing of the step can stop with DRT-1231, a pin without an access point on a net it
   did not touch; routing again in the same session then converged at about 8% of its violations
   an iteration (run 027). The step lists the pin and stops, and the flow runs it again, taking the
