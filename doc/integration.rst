@@ -401,43 +401,43 @@ had 0.603 ns at ss (six of 768 over the bound).
 Open limits
 -----------
 
-Each row of ``signoff/pending`` is an open miss of the block. The figures are from run 027 (run
-026's repaired top with the ECO's last step, commit 3c95a6a, signed off as a dev build); run 026 is
-the last release build.
+``signoff/pending`` is empty since commit 0dc54cf. The top's figures are from run 031 (run 026's
+repaired top with the ECO's last step of commit 05859c2, signed off as a dev build); run 026 is
+the last release build. Against the rows that stood before it (run 027):
 
 .. list-table::
    :header-rows: 1
 
    * - Key
-     - Figure
+     - Run 031
      - Limit
    * - ``motril_acs:clocks``
-     - Run 027: ``u_capture/word_state[1]`` stands 2.16 ns before the ``clk_corr`` mean at ss
-       (2.18 ns in the test modes at ``word_frame``), clocked early by an ECO buffer fed from a
-       trunk net. Clock-pin slew at tt is met (133 ps). Run 026: 0.534 ns, 29 pins over 150 ps.
+     - ``clk_corr`` port registers 0.415 ns from their mean at ss, test modes 1.411 ns, clock-pin
+       slew at tt 137.9 ps worst (run 027: 2.16 ns, 2.18 ns, 133 ps).
      - 0.5 ns (``clk_corr``), 1.5 ns (others), 150 ps
    * - ``motril_acs:slack``
-     - Run 027: hold -1.63 ns at ss and -0.70 ns at ff from ``u_capture/word_state[1]``, and func
-       setup -0.155 ns at ss into ``u_capture/word_frame``, from the same early clock. Run 026 met
-       both (+0.049 ns, +0.005 ns).
+     - Setup +0.254 ns at ss; hold +0.216 ns at ss and +0.004 ns at ff, into ``u_sram_b3``'s read
+       address through its typical-only view (run 027: hold -1.63 ns, setup -0.155 ns).
      - 0 ns
    * - ``motril_acs:antenna``
-     - Run 027: one net over its ratio, the scan data input of the moved ``reg_rdata[7]``
-       register. Run 026: three nets.
+     - No net over its ratio (run 027: one).
      - the kit's ratios
    * - ``flat_timing``
-     - Run 027: the hold and setup misses above, and the partition clock pins 0.144 ns apart at
-       ff. Shift and capture setup are met at ss (+0.275 ns; -0.302 ns in run 026), and the
-       insertion delay is 5.60 ns at ss.
+     - Met in every mode at ss and ff; partition clock pins 0.045 ns apart at ff; insertion
+       5.594 ns at ss (run 027: hold -1.630 ns, pins 0.144 ns).
      - 0 ns, 0.1 ns
 
+What a clean build of the present commit gives has not been shown: its repair step leaves its
+antenna violations to the last step (run 032, not finished when this was written), and its
+layout, clocks and figures may differ from run 031's.
+
 The register port's read-data and holding registers stand under their pins on the north edge in
-runs 026 and 027, so the ``reg_rdata`` outputs leave their registers through one output buffer beside the
+runs 026 to 031, so the ``reg_rdata`` outputs leave their registers through one output buffer beside the
 pin (in run 025 ``reg_rdata[4]`` crossed 1.7 mm to its pin).
 
 Setup, hold and recovery are met in all three modes at ss, tt and ff in run 025, by sign-off and
-by flat timing, and in run 026 by sign-off, so the port budgets of every mode hold there. Run 027
-misses hold and one setup path inside the block (see above), not at its ports. The output slew at the ``reg_rdata`` ports
+by flat timing, in run 026 by sign-off, and in run 031 by both, so the port budgets of every mode
+hold there. Run 027 missed hold and one setup path inside the block, not at its ports. The output slew at the ``reg_rdata`` ports
 is the one electrical figure an integrator sees at the pins.
 
 What was run
@@ -446,5 +446,7 @@ What was run
 These notes take the partition's figures from run 017 and the release run, and the top's from run
 025: its sign-off report and the flat timing, insertion and scan shift reports that
 ``make own-checks`` wrote for it. The hand-off views listed in the release notes were written by
-``make handoff`` in the release run (commit 3dfaf78, the layout of run 024). No run has signed off
-the top.
+``make handoff`` in the release run (commit 3dfaf78, the layout of run 024). The open-limits
+table above takes run 031's sign-off and own checks. Run 031 signed off the top as a dev build;
+no hand-off views were written from it, and the port budgets and figures in the body of these
+notes were not read again on it.

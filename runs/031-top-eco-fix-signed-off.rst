@@ -86,8 +86,12 @@ Partition clock pins 0.045 ns apart at ff (limit 0.1; 0.184 ns at ss, where no l
 read catch -0.099 ns at ss (limit 0.5).
 
 With nothing failing under them, the four rows were taken out of ``signoff/pending`` (commit
-0dc54cf) and the same layout was signed off again with the release bars; that run's verdict is
-in the README's table.
+0dc54cf) and the same layout was signed off again with the release bars (``signoff run
+signoff/motril_acs.toml --release -j 7``, 04:08 to 04:40 UTC)::
+
+    SIGNOFF PASS motril_acs: 33 passed; not applicable: faults
+
+with the same figures (setup +0.254 ns, hold +0.004 ns, 220.1 mW).
 
 What this run does not show: the layout comes from a dev build, whose repair step is that of
 commit 29878f9 (five antenna rounds, run 026). The committed repair step (commit 9ddda97) leaves

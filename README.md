@@ -8,96 +8,88 @@ normalizes every finished bank by its zero lag, applies a host-loaded Van Vleck 
 Q1.15 coefficients to the host interface. A four-phase register port on its own clock, a
 level-occupancy counter and a two-stage capture bus complete the block.
 
-![Top level after its ECO, run 027: SRAM banks in the two upper rows with the integrators between them, the four partitions in the lower row, the correction unit and register file in the east band, the digitizer at mid-south, and the clock trunks from the mux drawn as thin lines](runs/027-top-eco.png)
+![Top level after its ECO, run 031: SRAM banks in the two upper rows with the integrators between them, the four partitions in the lower row, the correction unit and register file in the east band, the digitizer at mid-south, and the clock trunks from the mux drawn as thin lines](runs/031-top-eco.png)
 
-The design is not signed off. Both levels are routed to GDS. The partition passes sign-off; the
-top, after its ECO stage, ends in FAIL. Run 026 (commit 29878f9, the ECO with its structure step,
-built from a clean checkout) meets setup and hold in all three modes at ss, tt and ff, the
-test-mode port skew and the capacitance limits; its clocks, electrical and antenna checks miss.
-Run 027 adds the ECO's last step (`eco_fix.tcl`, commit 3c95a6a) on run 026's repaired top: it
-meets clock-pin slew at tt, slew at ss and flat shift setup at ss, and leaves one antenna net, but
-one of its edits clocked three capture registers 2.16 ns early, so port skew, hold and one setup
-path fail (see below; the rule is mended and runs 029 and 030 carry it, neither signed off yet). The misses are listed
-in `signoff/pending`. The RTL is frozen at commit 6e27eb9 (see the plan's RTL freeze section).
-Release 1.0 is commit 3dfaf78 (see below and `doc/release.rst`). Rows of the table below name the
-run that measured them; run 027 was measured by a full sign-off of its dev build.
+Both levels sign off on a dev build. The partition passes sign-off with the release bars (release
+run, commit 3dfaf78, and run 026). The top's layout of run 031, the ECO's last step
+(`eco_fix.tcl`, commit 05859c2) on run 026's repaired top (the release build of commit 29878f9),
+signs off: SIGNOFF PASS with the release bars, 33 checks (`signoff run signoff/motril_acs.toml
+--release` at commit 0dc54cf, after `signoff/pending` was emptied), and every own check passes:
+flat timing in all three modes at ss and ff, insertion, capture bus, scan shift, four-state and
+utilization. What is not yet shown: a build from a clean
+checkout at the present commit. The committed repair step (commit 9ddda97) leaves its antenna
+violations to the last step instead of the five rounds that run 026's took, so `make signoff`
+from an empty build folder takes another path (run 032, not finished; see below). Release 1.0 is
+commit 3dfaf78, whose top ends in FAIL (see below and `doc/release.rst`). The RTL is frozen at
+commit 6e27eb9 (see the plan's RTL freeze section). Rows of the table below name the run that
+measured them.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | Throughput (bench workload) | at least 1,024 products per cycle | 1,024 | bench `test=workload` | 6e27eb9 |
 | Readout of a bank, ready high | at most 1,200 cycles | 623 | bench `test=workload` | 6e27eb9 |
-| Bench runs on the RTL, top | all pass | 15 of 15 items (10 runs) | runs/025 | 8c531fb |
-| Mutants, top (all, control) | 85%, 70% | 29 of 30, 19 of 20 | runs/025 | 8c531fb |
+| Bench runs on the RTL, top | all pass | 15 of 15 items (10 runs) | runs/031 | 05859c2 |
+| Mutants, top (all, control) | 85%, 70% | 29 of 30, 19 of 20 | runs/031 | 05859c2 |
 | Mutants, partition, its own bench (all, control) | 85%, 70% | 30 of 30, 20 of 20 | release run | 3dfaf78 |
-| Coverage, lines and branches, top | 90% | 100%, 99.6% | runs/025 | 8c531fb |
+| Coverage, lines and branches, top | 90% | 100%, 99.6% | runs/031 | 05859c2 |
 | `lag_partition` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the release bars | release run | 3dfaf78 |
 | `lag_partition` setup and hold, ss and ff, extracted | 0 ns | +0.109 ns, +0.087 ns | release run | 3dfaf78 |
 | `lag_partition` die area | at most 280,000 um2 | 277,910 um2 | release run | 3dfaf78 |
 | `lag_partition` static IR drop | 1% | 0.008% | runs/017 | 83053a4 |
-| `motril_acs` sign-off, three modes, after the ECO | SIGNOFF PASS | SIGNOFF FAIL with the release bars: 28 passed; antenna, slack, clocks, electrical (its pending row only) and record failed (run 026: 30 passed; antenna, clocks, electrical failed) | runs/027 | 3c95a6a |
-| `motril_acs` setup, ss / tt / ff, every mode | 0 ns | -0.155 ns (func, ss, into `u_capture/word_frame`); shift and capture +0.573 ns at ss (run 026: met, +0.049 ns) | runs/027 | 3c95a6a |
-| `motril_acs` hold, ss / tt / ff, every mode | 0 ns | -1.630 ns at ss, -0.703 ns at ff, from `u_capture/word_state[1]` (run 026: met, +0.005 ns) | runs/027 | 3c95a6a |
-| Antenna, after the ECO | no net over | 1 net over (3 in run 026, 0 in run 025) | runs/027 | 3c95a6a |
-| Recovery, capture mode, `corr_rst_n` to the capture registers | 0 ns | met (-0.24 ns in run 023) | runs/025 | 8c531fb |
-| Port skew, clk_corr / test modes, ss | 0.5 ns / 1.5 ns | 2.159 ns / 2.176 ns, three capture registers clocked early (run 026: 0.534 / 1.361 ns) | runs/027 | 3c95a6a |
-| Clock-pin slew at tt | 150 ps | met, 133 ps worst (run 026: 29 pins over, 247 ps) | runs/027 | 3c95a6a |
-| Slew at ss | 1.5 ns | met, 0.836 ns worst (run 026: 1 pin over, 1.627 ns) | runs/027 | 3c95a6a |
-| Capacitance at ss | Liberty | met (7 hold buffers over in run 025) | runs/027 | 3c95a6a |
-| Insertion delay from `clk_out` (flat) | 6.0 ns | 5.595 ns at ss, 2.075 ns at ff (run 026: 5.61 / 2.08 ns) | runs/027 | 3c95a6a |
-| Partition clock pins, flat, ff | within 0.1 ns | 0.144 ns (run 026: 0.048 ns) | runs/027 | 3c95a6a |
-| Flat timing, every mode, ss and ff | 0 ns | shift and capture setup met at ss (+0.275 ns) and ff; func setup -0.155 ns at ss; hold -1.630 ns at ss and -0.703 ns at ff in every mode (run 026: met except shift setup at ss, -0.302 ns) | runs/027 | 3c95a6a |
-| SRAM read catch, flat | within 0.5 ns of the SRAM | -0.099 ns at ss, as in run 026 (the latest catch register is clocked before its SRAM) | runs/027 | 3c95a6a |
-| Capture bus stages, final netlist | exactly 2 | 2 on all 72 bits | runs/025 | 8c531fb |
-| Scan shift through every chain | all pass | partition 4 chains, top 8 chains pass | runs/025 | 8c531fb |
-| Four-state simulation, control outputs after reset | no unknown | 0 errors in 600 cycles | runs/025 | 8c531fb |
-| Top die area | at most 5,350,000 um2 | 5,332,242 um2 (2,908.6 x 1,833.3 um, 1.59:1) | runs/025 | 8c531fb |
-| Top utilization by the plan's definition | 46% at start | 48.7% final | runs/025 | 8c531fb |
-| Channels between partitions | at most 30 um | 29.9 um | runs/025 | 8c531fb |
-| Static IR drop, fed at the met5 strap ends and the VDDA pins | 2% top, 3% with the partition | VDD 0.56%, VSS 0.52%, VDDA under 0.01%; partition 0.008% | runs/027 | 3c95a6a |
-| Power at tt | estimate | 220.0 mW (191.5 mW of it the macros' stated figures) | runs/027 | 3c95a6a |
-| Top DRC and LVS | clean | both clean (partitions, SRAMs and the digitizer as black boxes; density not checked) | runs/027 | 3c95a6a |
-| ECO held to the flow's layout (frozen) | no change of ports, logic, pins, outline | 0 changes of ports, logic, pins, pin order and outline | runs/027 | 3c95a6a |
+| `motril_acs` sign-off, three modes, after the ECO | SIGNOFF PASS | SIGNOFF PASS with the release bars, 33 checks passed (faults not applicable) | runs/031 | 0dc54cf |
+| `motril_acs` setup, ss / tt / ff, every mode | 0 ns | +0.254 ns at ss (func, into `u_reg_access/access_rdata[4]`); shift +1.577 ns and capture +2.072 ns at ss | runs/031 | 05859c2 |
+| `motril_acs` hold, ss / tt / ff, every mode | 0 ns | +0.216 / +0.009 / +0.004 ns, into `u_sram_b3`'s read address (typical-only SRAM view with its derate) | runs/031 | 05859c2 |
+| Antenna, after the ECO | no net over | 0 nets (run 027: 1, run 026: 3) | runs/031 | 05859c2 |
+| Recovery, capture mode, `corr_rst_n` to the capture registers | 0 ns | +0.577 ns at ss (-0.24 ns in run 023) | runs/031 | 05859c2 |
+| Port skew, clk_corr / test modes, ss | 0.5 ns / 1.5 ns | 0.415 ns / 1.411 ns (run 027: 2.159 / 2.176 ns; run 026: 0.534 / 1.361 ns) | runs/031 | 05859c2 |
+| Clock-pin slew at tt | 150 ps | 137.9 ps worst, 0 of 5,459 pins over | runs/031 | 05859c2 |
+| Slew and capacitance at ss | 1.5 ns, Liberty | met (electrical 28 of 28) | runs/031 | 05859c2 |
+| Insertion delay from `clk_out` (flat) | 6.0 ns | 5.594 ns at ss, 2.075 ns at ff | runs/031 | 05859c2 |
+| Partition clock pins, flat, ff | within 0.1 ns | 0.045 ns (run 027: 0.144 ns) | runs/031 | 05859c2 |
+| Flat timing, every mode, ss and ff | 0 ns | met: setup +0.254 ns (func, ss), recovery +0.232 ns (shift and capture, ss), hold +0.216 ns at ss and +0.004 ns at ff in every mode | runs/031 | 05859c2 |
+| SRAM read catch, flat | within 0.5 ns of the SRAM | -0.099 ns at ss (the latest catch register is clocked before its SRAM) | runs/031 | 05859c2 |
+| Capture bus stages, final netlist | exactly 2 | 2 on all 72 bits | runs/031 | 05859c2 |
+| Scan shift through every chain | all pass | partition 4 chains, top 8 chains pass | runs/031 | 05859c2 |
+| Four-state simulation, control outputs after reset | no unknown | 0 errors in 600 cycles | runs/031 | 05859c2 |
+| Top die area | at most 5,350,000 um2 | 5,332,242 um2 (2,908.6 x 1,833.3 um, 1.59:1) | runs/031 | 05859c2 |
+| Top utilization by the plan's definition | 46% at start | 48.7% final | runs/031 | 05859c2 |
+| Channels between partitions | at most 30 um | 29.9 um | runs/031 | 05859c2 |
+| Static IR drop, fed at the met5 strap ends and the VDDA pins | 2% top, 3% with the partition | VDD 0.56%, VSS 0.52%, VDDA under 0.01%; partition 0.008% | runs/031 | 05859c2 |
+| Power at tt | estimate | 220.1 mW (191.5 mW of it the macros' stated figures) | runs/031 | 05859c2 |
+| Top DRC and LVS | clean | both clean (partitions, SRAMs and the digitizer as black boxes; density not checked) | runs/031 | 05859c2 |
+| ECO held to the flow's layout (frozen) | no change of ports, logic, pins, outline | 0 changes of ports, logic, pins, pin order and outline | runs/031 | 05859c2 |
 
-Open at the top (all listed in `signoff/pending`):
+How run 031 got there (records in `runs/`):
 
-- Port skew, hold and one setup path (run 027): the ECO's last step fed the clock-pin buffers of
-  `u_capture/word_state[0]`, `word_state[1]` and `word_frame` from trunk nets, the nearest nets
-  early enough, and clocked them up to 2.16 ns before the `clk_corr` mean at ss (limit 0.5 ns; 2.18 ns in the test
-  modes, limit 1.5). Hold then misses by 1.63 ns at ss (0.70 ns at ff) from `word_state[1]` into
-  the read-data registers' scan inputs, and func setup by 0.155 ns into `word_frame`. The rule now
-  lands such registers between a floor and 0.40 ns after the mean, the floor set by the hold and
-  setup of the paths they launch and capture, through delay cells where only an early net is near
-  (`word_state[0]` in the east band), and never on a net whose tree reaches a partition (commit
-  c906a56). Runs 029 and 030 carry it (see below); neither is signed off yet.
-- Antenna (run 027): one net, the scan data input of the moved `reg_rdata[7]` register, kept its
-  violation through three rounds of diodes (7,171 against 5,747). The step now gives such a gate a
-  buffer halfway instead; in runs 029 and 030, not yet finished.
-- Flat timing (run 027): the hold and setup misses above, and the partition clock pins 0.144 ns
-  apart at ff (limit 0.1; 0.048 ns in run 026): `u_part3/clk` came 0.10 ns earlier at ff (1.400
-  against 1.502 ns). The trunk net ahead of its tap, `clk_corr_trunk_17_net4481`, took the capture
-  buffer's feed and was routed again, with 0.11 pF of wire against 0.25 pF in run 026 (both runs'
-  sign-off parasitics); the run 028 probe kept that new route and read 0.154 ns.
-  Shift setup at ss, missed by 0.302 ns in run 026, is met (+0.275 ns) with the new `scan_en`
-  chain to the capture's falling-edge flops.
+- Run 027's last step fed three late clock-pin buffers from trunk nets, the nearest nets early
+  enough, and clocked three capture registers 2.16 ns before the `clk_corr` mean (port skew, hold
+  -1.63 ns, func setup -0.155 ns, partition pins 0.144 ns at ff). The rule now lands such registers
+  between a floor and 0.40 ns after the mean, the floor set by the hold and setup of the paths
+  they launch and capture, through delay cells where only an early net is near, and never on a net
+  whose tree reaches a partition (commit c906a56). Run 031 put `word_state[0]` at +0.242 ns,
+  `word_state[1]` and `word_frame` at +0.261 ns and the synchronizers at +0.163 ns.
+- Run 029 made the same edits but its detailed routing held one met1 spacing violation (net
+  `u_frame_control/_0591_`) for tens of iterations and did not end before the session did. The
+  step now routes in calls of at most 34 and then 12 iterations and routes the nets at any
+  remaining violation anew between calls (commit 05859c2). Run 031 still kept that one router
+  violation through every call; sign-off's DRC and its routing check found none there. A call that
+  leaves the same report as the one before it now ends the routing (commit 79da7af).
+- Antennas: the repair step of run 026 left 3 nets; the last step's first routing left 11, its
+  first round of diodes 2, and its second round (a diode and a buffer halfway) none.
+- The step took 202 minutes on 7 threads, most of it in detailed routing.
 
-Met in run 027 that run 026 missed: clock-pin slew at tt (133 ps worst), slew at ss (0.836 ns
-worst) and flat shift setup at ss.
+Still open:
 
-Runs in progress when these figures were written (records in `runs/`):
-
-- Run 029: the last step with the mended late-buffer rule on run 026's repaired top, as run 027
-  was. Its first try was stopped: detailed routing held one met1 spacing violation from its 31st
-  iteration, and its 49th iteration ran over 35 minutes. The step now routes in calls of at most
-  40 iterations, up to three while violations remain (commit 86701e6), and run 029 was started
-  again with it; the same single met1 spacing violation (net `u_frame_control/_0591_`, by the
-  register port's holding registers) stayed through its first call and into the second, cause
-  not yet found.
-- Run 030: the repair step without antenna rounds of its own (commit 9ddda97), then the last step,
-  from run 026's structure step. The repair step took 58 minutes against run 026's 229, with the
-  same routing, and left 110 antenna violations to the last step (108 by that step's count).
-  The last step's first routing was clean in 31 iterations and left 57 antenna violations; its
-  second routing was running. A release build with the last
-  step did not fit a session before this change (run 026's took 403 minutes without it).
+- A clean build of the present commit. Run 032 takes the committed path: the repair step without
+  antenna rounds (commit 9ddda97; 58 minutes in run 030 against run 026's 229), then the last step, which
+  gives the 108 leftovers diodes and buffers; it had not finished when these figures were written,
+  so `make signoff` from an empty build folder has not yet been seen to pass. One of its antenna
+  buffers sits on `u_sram_b3`'s clock net (`clk1`), a clock stage that run 031 does not have.
+- Release: a release build (`make release`) of the present commit has not been made. Run 026's
+  took 403 minutes without the last step; with it, a build is expected to take longer than a
+  session allows unless the last step's routing is made faster.
+- Hold at ff into `u_sram_b3`'s read address stands on 4 ps, through the SRAM's typical-only view
+  with its 10% derate.
 
 Release 1.0 is commit 3dfaf78, built by `make release` from a clean checkout and an empty build
 folder on 2026-12-26 (193 minutes from 01:19 to 04:32 UTC, the partition flow on 4 threads and the top on 8). The partition
