@@ -91,7 +91,10 @@ signoff/motril_acs.toml --release -j 7``, 04:08 to 04:40 UTC)::
 
     SIGNOFF PASS motril_acs: 33 passed; not applicable: faults
 
-with the same figures (setup +0.254 ns, hold +0.004 ns, 220.1 mW).
+with the same figures (setup +0.254 ns, hold +0.004 ns, 220.1 mW). A third run of the same
+layout without the release bars (``signoff run signoff/motril_acs.toml --record -j 4``, 04:22 to
+04:58 UTC, its own output folder) gave ``SIGNOFF PASS motril_acs: 32 passed; not applicable:
+faults, record`` and wrote these figures to ``runs/signoff.csv``.
 
 What this run does not show: the layout comes from a dev build, whose repair step is that of
 commit 29878f9 (five antenna rounds, run 026). The committed repair step (commit 9ddda97) leaves
