@@ -72,7 +72,8 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_corr]
 set_false_path -hold -from [get_clocks clk_corr] -to [get_clocks clk_reg]
 
 # RESETS
-# Both resets assert asynchronously and release through a synchronizer of their own domain, so only
-# a bound on the wire to the synchronizers and the asynchronous pins is kept.
+# Both resets assert asynchronously and release through synchronizers of the domains they reach
+# (corr_rst_n also through the register port's clk_reg one), so only a bound on the wire to the
+# synchronizers and the asynchronous pins is kept.
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {corr_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {corr_rst_n reg_rst_n}]

@@ -2,6 +2,8 @@
 module acs_reg_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        corr_rst_n,                  // clk_corr domain reset, asynchronous here
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_we,
@@ -22,6 +24,7 @@ module acs_reg_port (
   logic       ack_q;
   logic [1:0] released_q;                          // reg_req has fallen, delayed as far as ack_sync
   logic       ack_sync;
+  logic       corr_ready;                          // clk_corr domain out of reset, as seen in clk_reg
   logic       accept;
   logic       ack_rise;
   logic       finish;
@@ -33,14 +36,24 @@ module acs_reg_port (
     .q     (ack_sync)
   );
 
+  // An acknowledge still in the synchronizer when corr_rst_n falls was given before that reset and
+  // must not complete the transfer. None is taken until the release has passed this domain's reset
+  // synchronizer, and by then the acknowledge synchronizer holds only levels sampled after the release.
+  acs_reset_sync u_corr_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (corr_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (corr_ready)
+  );
+
   // A new request waits until the last one has finished and its acknowledge has been seen low.
   assign accept = rst_n && reg_req && !request_q && !ack_q && !ack_sync;
-  assign ack_rise = request_q && !released_q[0] && ack_sync && !ack_q;
+  assign ack_rise = corr_ready && request_q && !released_q[0] && ack_sync && !ack_q;
 
   // The request stays up after reg_req falls, until an acknowledge is seen that the clk_corr side
   // gave after that. An earlier one may come from a clk_corr side that has been reset since, and
   // that side must see the request again to repeat the access.
-  assign finish = request_q && released_q[1] && ack_sync;
+  assign finish = corr_ready && request_q && released_q[1] && ack_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -617,6 +617,8 @@ module motril_acs
   acs_reg_port u_reg_port (
     .clk          (clk_reg),
     .rst_n        (reg_rst_sync_n),
+    .corr_rst_n   (corr_rst_n),
+    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .reg_req      (reg_req),
     .reg_we       (reg_we),

@@ -81,6 +81,13 @@ reason = "asserted asynchronously, released through the clk_corr reset synchroni
 
 [[crossing]]
 scheme = "reset"
+from = ["corr_rst_n"]
+to = ["u_reg_port.u_corr_reset_sync.meta_q", "u_reg_port.u_corr_reset_sync.sync_q"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the register port's own clk_reg synchronizer, which holds off its acknowledge while the clk_corr domain is in reset"
+
+[[crossing]]
+scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reg_reset_sync.meta_q", "u_reg_reset_sync.sync_q"]
 modes = ["func"]

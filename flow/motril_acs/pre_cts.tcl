@@ -48,7 +48,7 @@ foreach bterm [$block getBTerms] {
 set port_insts {}
 set port_area 0.0
 foreach inst [$block getInsts] {
-    if {![regexp {^u_reg_(clock_mux|reset_sync)/|^u_reg_port/(reg_ack|request|released_q|u_ack_sync)} [$inst getName]]} continue
+    if {![regexp {^u_reg_(clock_mux|reset_sync)/|^u_reg_port/(reg_ack|request|released_q|u_ack_sync|u_corr_reset_sync)} [$inst getName]]} continue
     lappend port_insts $inst
     set master [$inst getMaster]
     set port_area [expr {$port_area + double([$master getWidth]) * [$master getHeight]}]
