@@ -1,7 +1,8 @@
 # CLOCK
 # Both clock muxes pass scan_clk in test mode, so clk_scan drives the correlator and register trees.
 create_clock -name clk_scan -period 50.0 [get_ports scan_clk]
-# The digitizer keeps its sampling clock in test modes, which reaches only the macro's clock pin.
+# adc_clk is stopped in test modes. Its clock stays defined as the launch clock of the digitizer's
+# outputs, which reaches only the macro's clock pin, so the paths into the capture registers keep a bound.
 create_clock -name clk_corr -period 12.5 [get_ports adc_clk]
 # The clock muxes select scan_clk, so the digitizer's clock output is cut at the macro.
 set_disable_timing -from clk_ref -to clk_out [get_cells u_digitizer]
@@ -19,9 +20,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw
 set_case_analysis 1 [get_ports test_mode]
 # reg_clk is stopped in test modes.
 set_case_analysis 0 [get_ports reg_clk]
-# The digitizer outputs are held in test modes, so the capture registers see constants, as the
-# pattern generator assumes.
-set_case_analysis 0 [get_pins {u_digitizer/code[*] u_digitizer/frame}]
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
@@ -39,6 +37,12 @@ set_input_delay {*}$outside -max 20.0 [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$outside -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# DIGITIZER CAPTURE
+# The nine falling-edge capture registers run on clk_scan and take the digitizer's last code, an
+# unknown value that the pattern generator masks. The path is bounded as an asynchronous input.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_corr] -to [get_clocks clk_scan]
+set_false_path -hold -from [get_clocks clk_corr] -to [get_clocks clk_scan]
 
 # RESETS
 # With the synchronizers bypassed, the tester drives both resets as inputs timed to scan_clk.

@@ -261,8 +261,8 @@ input or output delay in ns.
    * - ``adc_clk``
      - in
      - clock
-     - clock, digitizer only
-     - clock, digitizer only
+     - held at 0
+     - held at 0
    * - ``reg_clk``
      - in
      - clock
@@ -275,9 +275,11 @@ input or output delay in ns.
      - clock
 
 The scan ports stay wired in functional mode, so they are timed there too. In the test modes
-``adc_clk`` may keep running, but it reaches only the digitizer's clock pin. The SDCs assume that
-the digitizer holds ``code`` and ``frame`` constant while ``test_mode`` is high, as the pattern
-generator does. The register port crosses between ``clk_reg`` and ``clk_corr`` under a four-phase
+``adc_clk`` must be stopped, and the digitizer then holds its last ``code`` and ``frame``, a value
+that is not known. The nine capture registers that take them run on ``clk_scan`` and capture that
+value, so the pattern generator must mask them in every capture. The test-mode SDCs keep the
+``adc_clk`` clock only as the launch clock of the digitizer's outputs, and bound those paths by
+12.5 ns with no hold check. The register port crosses between ``clk_reg`` and ``clk_corr`` under a four-phase
 handshake with two-stage synchronizers, and each direction is bounded by 12.5 ns with no hold
 check.
 
@@ -310,8 +312,8 @@ Both stages are scan flip-flops (in chain 4 in run 018), so ``cap_out`` carries 
 Test
 ----
 
-Full scan runs with ``test_mode`` high for the whole test, ``scan_clk`` at 20 MHz and ``reg_clk``
-held low.
+Full scan runs with ``test_mode`` high for the whole test, ``scan_clk`` at 20 MHz, and ``reg_clk``
+and ``adc_clk`` held low.
 
 .. list-table:: Scan chains (run 018; the same lengths shift in run 025)
    :header-rows: 1
@@ -342,7 +344,9 @@ The protocol is as follows:
   the next. These times count from the mean arrival of ``clk_scan`` at the port registers. A chain of *L* flip-flops shows a bit on ``scan_out`` *L* rising edges after it was
   driven.
 * Capture. ``scan_en`` is low and the tester pulses ``scan_clk``. Both trees run on ``clk_scan``,
-  so hold between them is checked here, the register port included.
+  so hold between them is checked here, the register port included. The nine falling-edge
+  capture registers at the head of chain 4 take the digitizer's held code, which is unknown, and
+  are masked.
 * Resets. With the synchronizers bypassed, the tester drives ``corr_rst_n`` and ``reg_rst_n`` like
   ``scan_in``, at most 20 ns after a rising edge.
 * Mode change. The tester changes ``scan_en`` 20 ns after a rising edge, as the shift SDC budgets

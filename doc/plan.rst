@@ -68,7 +68,8 @@ Correction unit
 
 Register port
    A four-phase handshake from ``clk_reg`` into ``clk_corr`` through two-stage synchronizers, with
-   held-stable address, data and read-data registers that are on neither reset.
+   held-stable address, data and read-data registers that are on neither reset. The ``clk_reg``
+   side takes no acknowledge while the ``clk_corr`` domain is in reset.
 
 Capture bus
    ``cap_in`` to ``cap_out`` through exactly two register stages, at a third and at two thirds of
@@ -128,6 +129,9 @@ clock tree on, the flow repairs every mode at once from one constraint set, with
 beside the functional clocks and ``scan_en`` and ``test_mode`` free. The functional bounds on the
 reset ports are left out of it, since the test modes time the same ports to ``scan_clk``.
 
+``adc_clk`` is stopped in the test modes, so the digitizer holds an unknown code. The nine
+falling-edge capture registers take it in a capture and are masked by the pattern generator.
+
 In the test modes both trees start at ``scan_clk`` and must meet within the port skew limit. The
 tree step measures both trees from ``scan_clk`` and puts delay stages on the earlier mux's
 ``scan_clk`` input only, so the functional clocks keep their latency.
@@ -136,7 +140,9 @@ Setup is checked at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty. Hold is che
 ss_100C_1v60 and ff_n40C_1v95 with 0.05 ns uncertainty. Power is taken at tt_025C_1v80.
 
 Both resets assert asynchronously and release through a reset synchronizer wrapper of their own
-domain. ``test_mode`` bypasses the synchronizers. Minimum lengths and what each reset clears are
+domain. ``corr_rst_n`` also passes a ``clk_reg`` synchronizer in the register port, which holds off
+the acknowledge until the release has reached ``clk_reg``, so that an acknowledge given before the
+reset cannot complete a transfer. ``test_mode`` bypasses the synchronizers. Minimum lengths and what each reset clears are
 in the interface specification.
 
 Sizes
