@@ -86,7 +86,8 @@ scan-shift:
 	    --partition-netlist $(PARTITION_FINAL) --out $(CHECKS_OUT)/scan_top
 
 four-state:
-	$(PYTHON) scripts/four_state_sim.py --out $(CHECKS_OUT)/four_state
+	$(PYTHON) scripts/four_state_sim.py --netlist $(TOP_FINAL) --partition-netlist $(PARTITION_FINAL) \
+	    --out $(CHECKS_OUT)/four_state
 
 utilization:
 	openroad -python -exit scripts/utilization.py --odb $(PARTITION_RESULTS)/6_final.odb
