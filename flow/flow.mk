@@ -4,6 +4,14 @@ FLOW_BUILD := $(PROJECT_ROOT)/build/flow
 FLOW_CORES ?= 4
 FLOW_PYTHON ?= python3
 
+# Make judges a stage by the dates of its inputs, and a fresh checkout dates every file anew. Files
+# unchanged since the last build get their dates back first, so only stages whose inputs changed
+# run again.
+FILE_DATES := $(shell $(FLOW_PYTHON) $(PROJECT_ROOT)/scripts/file_dates.py $(PROJECT_ROOT) $(FLOW_BUILD)/file_dates.json 2>&1 || echo failed)
+ifneq ($(filter failed,$(FILE_DATES)),)
+$(error file_dates.py failed: $(FILE_DATES))
+endif
+
 # Runs a command with its output in a log, and shows the end of the log when it fails.
 logged = $(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)"; exit 1; }
 
@@ -166,29 +174,41 @@ top-final:
 # (moves and clock pins, routed and extracted again), repair from those parasitics with incremental
 # routing of the touched nets, extraction at three corners and the last targeted fixes (eco_fix.tcl,
 # run again while its detailed routing stops on a pin without access, which it lists), then the
-# flow's own final report and GDS.
+# flow's own final report and GDS. Each step writes its own database, so a build that stops
+# restarts at the first step whose inputs have changed.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/sky130hd/motril_acs/eco
+TOP_ECO_SCRIPTS := $(PROJECT_ROOT)/flow/motril_acs
+TOP_ECO_COMMON := $(TOP_ECO_SCRIPTS)/eco_parasitics.tcl $(TOP_ECO_SCRIPTS)/eco_clock_pins.tcl \
+                  $(TOP_ECO_SCRIPTS)/clock_balance.tcl $(PROJECT_ROOT)/flow/common/fanout_tree.tcl
+TOP_ECO_RUN = $(TOP_ORFS) FLOW_VARIANT=eco $(2) run RUN_SCRIPT=$(TOP_ECO_SCRIPTS)/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
-top-eco:
-	test -f $(TOP_RESULTS)/6_final.odb
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/eco_named.odb: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SCRIPTS)/eco_extract.tcl $(TOP_ECO_COMMON)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_start.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
-	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/motril_acs/eco_extract.tcl \
-	    RUN_LOG_NAME_STEM=eco_extract,$(TOP_WORK)/eco_extract.log)
-	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/motril_acs/eco_structure.tcl \
-	    RUN_LOG_NAME_STEM=eco_structure,$(TOP_WORK)/eco_structure.log)
-	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/motril_acs/eco.tcl RUN_LOG_NAME_STEM=eco,$(TOP_WORK)/eco.log)
-	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco CORNERS="slow typical fast" run \
-	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/motril_acs/eco_fix_extract.tcl RUN_LOG_NAME_STEM=eco_fix_extract,$(TOP_WORK)/eco_fix_extract.log)
+	$(call logged,$(call TOP_ECO_RUN,eco_extract),$(TOP_WORK)/eco_extract.log)
+
+$(TOP_ECO_RESULTS)/eco_structure.odb: $(TOP_ECO_RESULTS)/eco_named.odb $(TOP_ECO_SCRIPTS)/eco_structure.tcl
+	$(call logged,$(call TOP_ECO_RUN,eco_structure),$(TOP_WORK)/eco_structure.log)
+
+$(TOP_ECO_RESULTS)/eco_repair.odb: $(TOP_ECO_RESULTS)/eco_structure.odb $(TOP_ECO_SCRIPTS)/eco.tcl
+	$(call logged,$(call TOP_ECO_RUN,eco),$(TOP_WORK)/eco.log)
+
+$(TOP_ECO_RESULTS)/eco_repair_typical.spef: $(TOP_ECO_RESULTS)/eco_repair.odb $(TOP_ECO_SCRIPTS)/eco_fix_extract.tcl
+	$(call logged,$(call TOP_ECO_RUN,eco_fix_extract,CORNERS="slow typical fast"),$(TOP_WORK)/eco_fix_extract.log)
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/eco_repair_typical.spef $(TOP_ECO_SCRIPTS)/eco_fix.tcl
 	rm -f $(TOP_ECO_RESULTS)/eco_fix_access.txt
 	for attempt in 1 2 3 4; do \
-	    $(TOP_ORFS) FLOW_VARIANT=eco CORNERS="slow typical fast" run RUN_SCRIPT=$(PROJECT_ROOT)/flow/motril_acs/eco_fix.tcl \
-	        RUN_LOG_NAME_STEM=eco_fix > $(TOP_WORK)/eco_fix.log 2>&1 && break; \
+	    $(call TOP_ECO_RUN,eco_fix,CORNERS="slow typical fast") > $(TOP_WORK)/eco_fix.log 2>&1 && break; \
 	    if [ $$attempt -lt 4 ] && grep -q "FLW-1062" $(TOP_WORK)/eco_fix.log; then continue; fi; \
 	    tail -n 40 $(TOP_WORK)/eco_fix.log; echo "FAILED: see $(TOP_WORK)/eco_fix.log"; exit 1; \
 	done
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,$(TOP_WORK)/eco_final.log)
 
 # Worst paths of a stage at both corners, as partition-timing.
