@@ -110,11 +110,12 @@ request or acknowledge fall through its two-stage synchronizer within three ``re
 
 No port accepts a transfer while the logic behind it is in reset. While the ``clk_corr`` domain is
 in reset (``corr_rst_n`` low and for two ``clk_corr`` cycles after it rises) ``ro_valid`` is low,
-register requests are not acknowledged, and samples and ``sw_state`` are ignored. While the
-``clk_reg`` domain is in reset (``reg_rst_n`` low and two ``reg_clk`` cycles after) ``reg_ack`` is
-low and requests are not taken. Because ``reg_req`` is a level, a request raised during a reset or
-in the first cycle after it is taken once the reset is released, and nothing is lost. The
-capture bus has no reset and passes data in every cycle.
+register requests are not acknowledged, and samples and ``sw_state`` are ignored. Of the words
+that start after ``corr_rst_n`` rises, the first two may be ignored, and every later one is taken.
+While the ``clk_reg`` domain is in reset (``reg_rst_n`` low and two ``reg_clk`` cycles after)
+``reg_ack`` is low and requests are not taken. Because ``reg_req`` is a level, a request raised
+during a reset or in the first cycle after it is taken once the reset is released, and nothing is
+lost. The capture bus has no reset and passes data in every cycle.
 
 Samples and frames
 ------------------
@@ -178,9 +179,11 @@ integration. At each frame's end:
 
 #. If no integration is running, ``CONTROL.ENABLE`` is 1 and the frame started at a boundary, an
    integration starts with this frame in the next bank, provided that bank's previous readout is
-   finished. If it is not finished, the frame is discarded as an overrun frame: it is counted in
-   ``OVERRUN_FRAMES``, ``STATUS.OVERRUN`` is set, and the next integration's headers carry the
-   overrun flag. With ``ENABLE`` at 0 frames are discarded and nothing starts.
+   finished. A readout whose last word moves within two cycles of the boundary that ends the frame
+   may count as finished or not. If it is not finished, the frame is discarded as an overrun
+   frame: it is counted in ``OVERRUN_FRAMES``, ``STATUS.OVERRUN`` is set, and the next
+   integration's headers carry the overrun flag. With ``ENABLE`` at 0 frames are discarded and
+   nothing starts.
 #. In a running integration the frame counts towards ``INT_FRAMES``. If it is kept, its 256 lag
    sums are added into the bank at the address of its state, except that the first kept frame of
    each state in the integration writes instead of adding, and the kept-frame count of the state
@@ -190,8 +193,8 @@ integration. At each frame's end:
    integration finish.
 
 Banks alternate A, B, A, and so on, starting with A after reset. A bank never holds more than
-``INT_FRAMES`` frame periods. The swap is the moment at which all four integrators have written
-the last frame of a bank, and the readout of that bank starts then.
+``INT_FRAMES`` frame periods. The swap comes once all four integrators have written the last
+frame of a bank and the other bank's readout has finished. The readout of the bank starts then.
 
 The level-occupancy counters count the four code values over every sample of every frame of an
 integration, kept or discarded. Their snapshot is read at ``LEVEL_COUNT0`` to ``LEVEL_COUNT3``.
@@ -203,7 +206,8 @@ Each finished bank is streamed once, as 520 words, on a valid/ready link. A word
 where ``ro_valid`` and ``ro_ready`` are both high at the rising edge. Once ``ro_valid`` is high it
 stays high, and ``ro_data`` and ``ro_last`` stay unchanged, until the word moves. ``ro_last`` is high
 on the bank's 520th word only. With ``ro_ready`` held high the last word moves within 1,200 cycles
-of the swap.
+of the boundary that ends the bank's last frame, or of the other bank's last word if that comes
+later.
 
 For each state *s* = 0, 1, 2, 3 in turn the stream holds:
 
@@ -247,7 +251,8 @@ integers.
 #. The measured coefficient is *M(L)* = floor(*D(L)* *R* / 2\ :sup:`17`), clamped to
    -32,767 .. 32,767.
 #. Van Vleck correction: *a* = \|\ *M(L)*\ \|, segment *i* = *a* >> 10, fraction *f* = *a* mod 1,024.
-   With the active table entry *i* holding base *B* (bits 15:0) and slope *S* (bits 31:16),
+   With the active table entry *i* holding unsigned base *B* (bits 15:0) and unsigned slope *S*
+   (bits 31:16),
    *V* = min(*B* + floor(*S* *f* / 1,024), 32,767). The coefficient is *V*, negated when *M(L)* < 0.
 #. Lag 0 of a valid state is 0x7FFF, since its normalized value is exactly 1.0, which Q1.15
    saturates.
@@ -263,10 +268,11 @@ Register port
 
 The port is a four-phase request and acknowledge handshake on ``reg_clk``. The host drives
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` with ``reg_req``, holds them until it sees ``reg_ack``
-high, then lowers ``reg_req``. ``reg_ack`` falls once the port has seen ``reg_req`` low. The host
-raises the next request only after ``reg_ack`` has fallen. The port takes it once the ``clk_corr``
-side has released the previous one, up to five ``reg_clk`` cycles later. For a read,
-``reg_rdata`` is valid while ``reg_ack`` is high.
+high, then lowers ``reg_req``. Outside resets, ``reg_ack`` rises at most four ``reg_clk`` cycles
+after the port takes the request, and falls at the first rising ``reg_clk`` edge that samples
+``reg_req`` low. The host raises the next request only after ``reg_ack`` has fallen. The port
+takes it once the ``clk_corr`` side has released the previous one, up to five ``reg_clk`` cycles
+later. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
 
 The port takes the address, write data and direction into holding registers when it accepts a
 request, and the ``clk_corr`` side performs the access once the synchronized request arrives.
@@ -281,16 +287,17 @@ Transfers and resets
   transfer after the reset if it needs it.
 * ``corr_rst_n`` asserted during a transfer delays it: the ``clk_corr`` side performs the access
   after its reset is released, on the reset register values, and then acknowledges. A write that
-  had already been performed before the reset is performed again. Once ``reg_ack`` is high it
-  stays high until the host lowers ``reg_req``, whatever the ``clk_corr`` reset does. A
-  ``corr_rst_n`` that arrives after the host has lowered ``reg_req`` but before the port has
-  released the request may perform the write once more, so the register then holds either the
-  written value or its reset value.
+  had already been performed before a reset that comes while ``reg_req`` is still high is
+  performed again, unless ``reg_rst_n`` abandons the transfer before the ``clk_corr`` side takes
+  it again. Once ``reg_ack`` is high it stays high until the host lowers ``reg_req``, whatever
+  the ``clk_corr`` reset does. A ``corr_rst_n`` that arrives after the host has lowered
+  ``reg_req`` but before the port has released the request may perform the write once more, so
+  the register then holds either the written value or its reset value.
 
 Register map
 ~~~~~~~~~~~~
 
-Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
+Addresses are word addresses. Unlisted addresses and bits read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -314,8 +321,10 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
      - STATUS
      - R, W1C
      - 0
-     - Bit 0 ALIGNED, bit 1 INTEGRATING, bit 2 READOUT (a bank is waiting or streaming),
-       bit 3 OVERRUN (sticky, write 1 to clear), bit 4 the bank of the running or next integration
+     - Bit 0 ALIGNED, bit 1 INTEGRATING (from the end of an integration's first frame to the end
+       of its last), bit 2 READOUT (from the end of a bank's last frame until no finished bank is
+       waiting or streaming), bit 3 OVERRUN (sticky, write 1 to clear), bit 4 the bank of the
+       running or next integration
    * - 0x03
      - OVERRUN_FRAMES
      - R
@@ -335,7 +344,8 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
      - FRAME_COUNT
      - R
      - 0
-     - Kept-frame count of state *s* in bank *b* at 0x10 + 4\ *b* + *s* (bits 19:0)
+     - Kept-frame count of state *s* in bank *b* at 0x10 + 4\ *b* + *s* (bits 19:0). It counts
+       during the bank's integration, is cleared when one starts, and holds *N* after it ends.
    * - 0x20 .. 0x3F
      - VV_TABLE0 .. 31
      - RW
@@ -360,8 +370,11 @@ Where requests meet
 * An INT_FRAMES write during an integration acts on the next integration.
 * A register request during either reset is held off as stated above. A request in the first
   cycle after a reset is taken when the port leaves reset.
-* A swap that finds ``ro_ready`` low waits for it. Frames that end while the next bank is still
-  being read are overrun frames.
+* A bank that finishes while the other bank is still being read waits for that readout to end.
+  Frames that end while the next bank is still being read are overrun frames.
+* A register access is performed between the ``reg_clk`` edge that takes the request and
+  ``reg_ack`` rising. A write whose window holds a frame end or a swap may act at either that one
+  or the next.
 * A frame bit and a ``sw_state`` change in the same cycle: the new state is the state of the new
   frame, and the keep rule above applies as written.
 * The order of two requests on the SRAMs is not visible at the ports: each word is read and
