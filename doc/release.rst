@@ -19,9 +19,9 @@ Verdicts
   under any more. The top's layout is that of run 024: the release's tree step, global route and
   sign-off figures equal that run's to the last digit.
 * Own checks: capture bus (2 stages on all 72 bits), scan shift (4 partition and 8 top chains),
-  four-state simulation (0 errors in 600 cycles) and utilization (partition 54.9%, top 48.6%) pass;
-  flat timing fails on hold (-0.606 ns at ss, -0.249 ns at ff, the port register above) and the
-  partition clock-pin spread (0.179 ns at ff), and insertion fails (6.44 ns at ss).
+  four-state simulation (on the RTL, 0 errors in 600 cycles) and utilization (partition 54.9%,
+  top 48.6%) pass; flat timing fails on hold (-0.606 ns at ss, -0.249 ns at ff, the port register
+  above) and the partition clock-pin spread (0.179 ns at ff), and insertion fails (6.44 ns at ss).
 
 Top figures of the release (run 024's)
 --------------------------------------
