@@ -76,6 +76,7 @@
    "+test=resets_alone",
    "+test=resets_min",
    "+test=resets_unload",
+   "+test=resets_transfer",
    "+test=test_mode"
   ]
  },

@@ -18,6 +18,7 @@ KIND_CORR_RESET = 3
 KIND_REG_RESET = 4
 KIND_BOTH_RESETS = 5
 KIND_SWEEP = 6
+KIND_CONTROL_SWEEP = 7
 
 FIRST_FRAME_BIT = 64
 OP_SPACING = 48
@@ -62,6 +63,7 @@ class Case:
         self.ops = []
         self.resets = [acs.Reset(cycle=0, corr=True, reg=True, length=POWER_ON_RESET)]
         self.sweep = None
+        self.control_sweep = None
 
     @property
     def cycles(self):
@@ -123,6 +125,8 @@ def write_case(case, result, folder):
         rows.append((kind, 0, reset.cycle, reset.length, 0, 0))
     if case.sweep is not None:
         rows.append((KIND_SWEEP, 0, case.sweep, 0, 0, 0))
+    if case.control_sweep is not None:
+        rows.append((KIND_CONTROL_SWEEP, 0, case.control_sweep, 0, 0, 0))
     rows.sort(key=lambda row: (row[2], row[0]))
     with open(folder / "ops.hex", "w") as out:
         out.write(BANNER)
@@ -412,7 +416,15 @@ def resets_unload():
     return case
 
 
-RUNS = [workload, vvtable, backpressure, states, framebits, nostate, resets_alone, resets_min, resets_unload]
+def resets_transfer():
+    case = Case("resets_transfer", 6000, seed=1010, reg_phase_ps=13700)
+    case.frame[:] = 0
+    case.control_sweep = 48
+    return case
+
+
+RUNS = [workload, vvtable, backpressure, states, framebits, nostate, resets_alone, resets_min, resets_unload,
+        resets_transfer]
 
 
 def summary(case, result, rows):

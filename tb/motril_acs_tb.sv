@@ -18,6 +18,7 @@ module motril_acs_tb;
   localparam logic [7:0] KIND_REG_RESET = 8'h04;
   localparam logic [7:0] KIND_BOTH_RESETS = 8'h05;
   localparam logic [7:0] KIND_SWEEP = 8'h06;
+  localparam logic [7:0] KIND_CONTROL_SWEEP = 8'h07;
 
   localparam logic [7:0] CONTROL = 8'h00;
   localparam logic [7:0] INT_FRAMES = 8'h01;
@@ -264,10 +265,13 @@ module motril_acs_tb;
   realtime req_rise_time;
   realtime ack_rise_time;
   realtime ack_fall_time;
+  realtime ack_low_time = 0;
   event req_raised;
   bit reg_busy = 1'b0;
 
   int reg_edges = 0;
+
+  always @(negedge reg_ack) ack_low_time = $realtime;
 
   always @(negedge reg_rst_n) begin
     #0.5;
@@ -459,6 +463,10 @@ module motril_acs_tb;
           wait (!reg_busy);
           sweep();
         end
+        KIND_CONTROL_SWEEP: begin
+          wait (!reg_busy);
+          control_sweep();
+        end
         default: fail($sformatf("unknown operation %h", op[127:120]));
       endcase
     end
@@ -472,6 +480,8 @@ module motril_acs_tb;
   // registers that a misdirected write would reach are checked each time.
   logic [31:0] shadow [32];
   int trials = 0;
+
+  localparam int RELEASE_LIMIT_CYCLES = 5;  // reg_clk cycles from reg_ack falling until the port releases the request
 
   function automatic logic [31:0] identity_entry(input int index);
     return {16'd1024, 16'(1024 * index)};
@@ -555,12 +565,16 @@ module motril_acs_tb;
   task automatic read_trial(input real delay_ns, input int number);
     logic [31:0] value;
     logic [31:0] length;
+    logic [31:0] held;
     int status;
+    realtime write_end_time;
     realtime reset_time;
     realtime release_time;
+    bit write_pending;
     string what;
     length = 32'd40 + 32'(number);
     transfer(1'b1, INT_FRAMES, length, 0, value, status);
+    write_end_time = ack_low_time;
     what = $sformatf("corr reset %0.1f ns into a read of INT_FRAMES", delay_ns);
     reset_time = 0;
     fork
@@ -575,15 +589,32 @@ module motril_acs_tb;
     join
     wait (corr_rst_n);
     trials++;
+
+    // A corr reset before the port has released the write may perform the write again, and the
+    // port releases it within five reg_clk cycles of its reg_ack falling. INT_FRAMES then holds
+    // either the written value or the reset value.
+    write_pending = reset_time <= write_end_time + RELEASE_LIMIT_CYCLES * reg_period_ns;
+    if (write_pending) what = {what, ", before the write was released"};
+
+    // Value read
     if (ack_rise_time != 0 && ack_rise_time < reset_time) begin
       if (value !== length) fail($sformatf("%s: read %0d before the reset, expected %0d", what, value, length));
-    end else if (ack_rise_time > release_time) begin
+    end else if (ack_rise_time > release_time && !write_pending) begin
       if (value !== 32'd32) fail($sformatf("%s: read %0d after the reset, expected the reset value 32", what, value));
     end else if (value !== length && value !== 32'd32) begin
-      fail($sformatf("%s: read %0d", what, value));
+      fail($sformatf("%s: read %0d, neither %0d nor the reset value 32", what, value, length));
     end
     reset_identity();
-    read_check(INT_FRAMES, 32'd32, '1, {what, ", after"});
+
+    // Value kept
+    if (!write_pending || (ack_rise_time != 0 && ack_rise_time < reset_time)) begin
+      read_check(INT_FRAMES, 32'd32, '1, {what, ", after"});
+    end else if (ack_rise_time > release_time) begin
+      read_check(INT_FRAMES, value, '1, {what, ", after"});
+    end else begin
+      transfer(1'b0, INT_FRAMES, '0, 0, held, status);
+      if (held !== length && held !== 32'd32) fail($sformatf("%s, after: read %0d, neither %0d nor 32", what, held, length));
+    end
   endtask
 
   task automatic sweep();
@@ -609,6 +640,137 @@ module motril_acs_tb;
     for (int offset = 0; offset < span_corr; offset += 2) read_trial(offset * period_ns + 4.3, number++);
     for (int index = 0; index < 32; index++) check_entry(index, "table after the reset trials");
     $display("%0d reset trials in %0.1f us", trials, ($realtime - start) / 1000.0);
+  endtask
+
+
+  // RESETS ACROSS A CONTROL TRANSFER
+  // corr_rst_n at its minimum length starts at stepped offsets from reg_req rising, up to one
+  // reg_clk cycle past the acknowledge of an undisturbed transfer, for a read and a write of
+  // CONTROL. The host holds reg_req for two cycles after reg_ack, so every reset comes while it
+  // is high. A queued request is raised as soon as the transfer before it ends, and waits in the
+  // port until the clk_corr side has released that one.
+
+  // The slowest reg_clk whose three-cycle handshake still fits in the minimum corr_rst_n
+  localparam real CONTROL_SLOW_REG_NS = 65.0;
+
+  // The port releases a request up to five reg_clk cycles after it ends, and a reset before then
+  // may perform a write again. Trials wait this long after a write, or read in between, so that
+  // the expected value of every read is exact.
+  localparam int PORT_RELEASE_CYCLES = 6;
+
+  bit    corr_quiet = 1'b0;
+  bit    ack_watch = 1'b0;
+  string trial_name;
+
+  always @(posedge reg_ack) begin
+    if (corr_quiet) fail($sformatf("%s: reg_ack rose while the clk_corr domain was in reset", trial_name));
+  end
+
+  always @(negedge reg_ack) begin
+    if (ack_watch && reg_req && reg_rst_n) fail($sformatf("%s: reg_ack fell while reg_req was high", trial_name));
+  end
+
+  // CONTROL at 1, then the transfer that comes before a trial
+  task automatic control_lead(input bit write, input bit queued);
+    logic [31:0] value;
+    int status;
+    if (!write) begin
+      transfer(1'b1, CONTROL, 32'h1, 0, value, status);
+      repeat (PORT_RELEASE_CYCLES) @(posedge reg_clk);
+      if (queued) read_check(CONTROL, 32'h1, '1, "CONTROL ahead of a queued read");
+    end else if (!queued) begin
+      repeat (PORT_RELEASE_CYCLES) @(posedge reg_clk);
+    end
+  endtask
+
+  task automatic control_trial(input bit write, input bit queued, input real delay_ns);
+    logic [31:0] value;
+    int status;
+    bit acknowledged;
+    bit requested;
+    string order;
+    string access;
+
+    control_lead(write, queued);
+    order = "an idle-port";
+    if (queued) order = "a queued";
+    access = "read";
+    if (write) access = "write";
+    trial_name = $sformatf("corr reset %0.2f ns into %s %s of CONTROL, reg_clk %0.1f ns", delay_ns, order, access,
+                           reg_period_ns);
+    acknowledged = 1'b0;
+    requested = 1'b0;
+    fork
+      transfer(write, CONTROL, 32'h1, 2, value, status);
+      begin
+        @(req_raised);
+        #(delay_ns);
+        acknowledged = reg_ack || ack_rise_time != 0;
+        requested = reg_req;
+        corr_quiet = 1'b1;
+        pulse_corr_reset(RESET_NS);
+        repeat (2) @(posedge adc_clk);
+        corr_quiet = 1'b0;
+      end
+    join
+    trials++;
+    if (status != 0) return;
+
+    if (write) begin
+      if (requested) read_check(CONTROL, 32'h1, '1, {trial_name, ", read back"});
+      else begin
+        transfer(1'b0, CONTROL, '0, 0, value, status);
+        if (value !== 32'h0 && value !== 32'h1) fail($sformatf("%s: read back %h", trial_name, value));
+      end
+    end else if (acknowledged) begin
+      if (value !== 32'h1) fail($sformatf("%s: reg_ack rose before the reset, read %h, expected 1", trial_name, value));
+    end else if (value !== 32'h0) begin
+      fail($sformatf("%s: reg_ack rose after the reset, read %h, expected the reset value 0", trial_name, value));
+    end
+  endtask
+
+  task automatic control_window(input bit queued, output real window_ns);
+    logic [31:0] value;
+    int status;
+    string order;
+    control_lead(1'b0, queued);
+    transfer(1'b0, CONTROL, '0, 2, value, status);
+    if (value !== 32'h1) fail($sformatf("CONTROL reads %h without a reset, expected 1", value));
+    window_ns = ack_rise_time - req_rise_time + reg_period_ns;
+    order = "idle port";
+    if (queued) order = "queued";
+    $display("reg_clk %0.1f ns, %s: reg_ack seen %0.1f ns after reg_req; resets start up to %0.1f ns after it",
+             reg_period_ns, order, ack_rise_time - req_rise_time, window_ns);
+  endtask
+
+  task automatic control_sweep();
+    real window_ns;
+    real step_ns;
+    realtime start;
+    bit queued;
+
+    start = $realtime;
+    ack_watch = 1'b1;
+    for (int pass = 0; pass < 3; pass++) begin
+      queued = pass == 1;
+
+      // The new period takes effect from the next reg_clk edge.
+      @(negedge reg_clk);
+      reg_period_ns = pass == 2 ? CONTROL_SLOW_REG_NS : 4.0 * period_ns;
+      repeat (2) @(posedge reg_clk);
+
+      // Ten starts per reg_clk cycle, and the extra 0.1 ns walks them across the clk_corr phases.
+      // With the case's reg_clk phase every start ends in 0.x3 ns, clear of every clock edge, so
+      // reg_ack is never sampled in a tie.
+      control_window(queued, window_ns);
+      step_ns = reg_period_ns / 10.0 + 0.1;
+      for (int write = 0; write < 2; write++) begin
+        for (real delay_ns = 0.13; delay_ns < window_ns; delay_ns += step_ns) control_trial(write, queued, delay_ns);
+      end
+    end
+    reg_period_ns = 4.0 * period_ns;
+    ack_watch = 1'b0;
+    $display("%0d reset trials across CONTROL transfers in %0.1f us", trials, ($realtime - start) / 1000.0);
   endtask
 
 
