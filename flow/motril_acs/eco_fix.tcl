@@ -604,70 +604,6 @@ proc eco_fix_detailed_route {drc_report} {
     utl::warn FLW 1069 "Detailed routing left [eco_fix_drc_count $drc_report] violations after $call calls."
 }
 
-# Nets whose li1 or met1 wires, or vias from those layers, cross the box of a new or moved cell.
-# A cell placed into the routed block lands on such wires, and the router then spent its first 30
-# iterations of each routing on a few thousand violations around 10 to 200 new cells (runs 031 and
-# 032). Their wires are taken off with those of the cells' own nets, so they are routed around the
-# cells from the start.
-proc eco_fix_nets_over {boxes} {
-    set block [ord::get_db_block]
-    set grid 10000
-    set buckets [dict create]
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
-            for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
-                dict lappend buckets $gx,$gy $box
-            }
-        }
-    }
-    set iterator [odb::new_dbWirePathItr]
-    set path [odb::new_dbWirePath]
-    set path_shape [odb::new_dbWirePathShape]
-    set nets {}
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$net getSigType] eq "CLOCK" && [eco_fix_feeds_block $net]} continue
-        $iterator begin $wire
-        set hit 0
-        while {!$hit && [$iterator getNextPath $path]} {
-            while {!$hit && [$iterator getNextShape $path_shape]} {
-                set shape [odb::dbWirePathShape_shape_get $path_shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} { set via [$shape getVia] }
-                    set layer [[$via getBottomLayer] getName]
-                } else {
-                    set layer [[$shape getTechLayer] getName]
-                }
-                if {$layer ni {li1 met1}} continue
-                set sx0 [$shape xMin]
-                set sy0 [$shape yMin]
-                set sx1 [$shape xMax]
-                set sy1 [$shape yMax]
-                for {set gx [expr {$sx0 / $grid}]} {!$hit && $gx <= $sx1 / $grid} {incr gx} {
-                    for {set gy [expr {$sy0 / $grid}]} {!$hit && $gy <= $sy1 / $grid} {incr gy} {
-                        if {![dict exists $buckets $gx,$gy]} continue
-                        foreach box [dict get $buckets $gx,$gy] {
-                            lassign $box x0 y0 x1 y1
-                            if {$sx1 >= $x0 && $sx0 <= $x1 && $sy1 >= $y0 && $sy0 <= $y1} {
-                                set hit 1
-                                break
-                            }
-                        }
-                    }
-                }
-            }
-        }
-        if {$hit} { lappend nets $net }
-    }
-    odb::delete_dbWirePathItr $iterator
-    odb::delete_dbWirePath $path
-    odb::delete_dbWirePathShape $path_shape
-    return $nets
-}
-
 proc eco_fix_legalize_route {before rewired drc_report} {
     set block [ord::get_db_block]
     set locked {}
@@ -695,21 +631,6 @@ proc eco_fix_legalize_route {before rewired drc_report} {
         set net [$block findNet $name]
         if {$net ne "NULL"} { dict set touched $name $net }
     }
-    set boxes {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - 200}] [expr {[$box yMin] - 200}] [expr {[$box xMax] + 200}] [expr {[$box yMax] + 200}]]
-    }
-    set crossing 0
-    foreach net [eco_fix_nets_over $boxes] {
-        if {![dict exists $touched [$net getName]]} {
-            dict set touched [$net getName] $net
-            incr crossing
-        }
-    }
-    utl::info FLW 1076 "Nets whose wires cross the [llength $boxes] new or moved cells: $crossing more."
     dict for {name net} $touched {
         if {[$net getSigType] eq "CLOCK" && [eco_fix_feeds_block $net]} {
             utl::warn FLW 1066 "Clock net $name, which reaches a partition's clock pin, is routed again."
