@@ -15,6 +15,10 @@ endif
 # Runs a command with its output in a log, and shows the end of the log when it fails.
 logged = $(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "FAILED: see $(2)"; exit 1; }
 
+# Copies a view only where its content changed, so the top does not take a view written again with
+# the same content as new.
+copy_changed = cmp -s $(1) $(2) || cp $(1) $(2)
+
 # PARTITION
 PARTITION_CONFIG := $(PROJECT_ROOT)/flow/lag_partition/config.mk
 PARTITION_WORK := $(FLOW_BUILD)/lag_partition
@@ -83,10 +87,11 @@ partition-views: partition-final
 	for corner in slow typical fast; do \
 	    $(call logged,$(PARTITION_ORFS) do-generate_abstract CORNERS=$$corner \
 	        TYPICAL_LIB_FILES=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib,$(PARTITION_WORK)/views_$$corner.log); \
-	    cp $(PARTITION_RESULTS)/lag_partition_$$corner.lib $(PARTITION_VIEWS)/ || exit 1; \
+	    $(call copy_changed,$(PARTITION_RESULTS)/lag_partition_$$corner.lib,$(PARTITION_VIEWS)/lag_partition_$$corner.lib) || exit 1; \
 	done
-	cp $(PARTITION_RESULTS)/6_final.gds $(PARTITION_VIEWS)/
-	$(PARTITION_LEF_WITH_ANTENNA) $(PARTITION_RESULTS)/lag_partition.lef > $(PARTITION_VIEWS)/lag_partition.lef
+	$(call copy_changed,$(PARTITION_RESULTS)/6_final.gds,$(PARTITION_VIEWS)/6_final.gds)
+	$(PARTITION_LEF_WITH_ANTENNA) $(PARTITION_RESULTS)/lag_partition.lef > $(PARTITION_WORK)/lag_partition.lef
+	$(call copy_changed,$(PARTITION_WORK)/lag_partition.lef,$(PARTITION_VIEWS)/lag_partition.lef)
 
 # Views of the placed partition, for a top that starts before the partition is routed (CI). Its
 # timing is then an estimate with ideal clocks and placement parasitics.
