@@ -315,7 +315,7 @@ Test
 Full scan runs with ``test_mode`` high for the whole test, ``scan_clk`` at 20 MHz, and ``reg_clk``
 and ``adc_clk`` held low.
 
-.. list-table:: Scan chains (run 018; the same lengths shift in run 025)
+.. list-table:: Scan chains (as stitched in run 033)
    :header-rows: 1
 
    * - Chain
@@ -335,7 +335,7 @@ and ``adc_clk`` held low.
      - 1,792 and 1,793
    * - 7
      - ``clk_reg`` registers
-     - 81
+     - 83
 
 The protocol is as follows:
 
@@ -355,9 +355,9 @@ The protocol is as follows:
 
 Chain 4 begins with the falling-edge registers of the digitizer capture. A lockup latch
 (``scan_lockup_4``, ``sky130_fd_sc_hd__dlxtn_1``) sits between ``scan_in[4]`` and the first of
-them and is open while the clock is low. It adds no shift cycle. The scan shift simulation of
-run 018 passed on all eight chains with the lengths above, so the tester drives chain 4 like the
-others.
+them and is open while the clock is low. It adds no shift cycle. The scan shift simulation passed on all eight chains
+in run 031 (chain 7 then had 81 flip-flops, before the register port's ``corr_rst_n``
+synchronizer), so the tester drives chain 4 like the others.
 
 Power
 -----

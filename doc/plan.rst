@@ -602,6 +602,11 @@ The RTL is frozen at commit 6e27eb9. The last two changes came from layout repor
   removed the constant mask bits, and sign-off's comparison of the routed netlist with the RTL
   failed on the SRAM chip selects (run 016).
 
+One change came after the freeze, from a fault at the ports. Commit 851892c gives the register
+port a ``clk_reg`` synchronizer of ``corr_rst_n``, so that an acknowledge given before a
+``clk_corr`` reset no longer completes a transfer during that reset. The top is laid out again
+from synthesis for it (run 033). The partition's RTL did not change.
+
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, named
 in its commit message, and the bench, the mutant check and coverage run again on it. Coverage is
 measured in CI at every landing, with a bar of 90% of lines and of branches.
