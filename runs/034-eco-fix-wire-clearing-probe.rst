@@ -8,8 +8,8 @@ only the nets of new and moved cells, so the wires of other nets that a diode or
 stay where they are. Commit 60fac35 took those wires off too, so that the router would take the
 nets round the new cells from its first iteration.
 
-The probe ran the step's commands on the routed partition of this session's build (``6_final.odb``
-of ``lag_partition``, commit 0fd291c's flow, 3 threads each, 10:48 to 10:54 UTC): 60 diodes beside
+The probe ran the step's commands on the routed partition of run 033's build (``6_final.odb``
+of ``lag_partition``, built from commit b2a5cab, 3 threads each, 10:48 to 10:54 UTC): 60 diodes beside
 random signal inputs, legalized with every other cell locked, the wires of the touched nets taken
 off, ``global_route -end_incremental``, then ``detailed_route -droute_end_iter 34``.
 
