@@ -187,6 +187,14 @@ TOP_ECO_COMMON := $(TOP_ECO_SCRIPTS)/eco_parasitics.tcl $(TOP_ECO_SCRIPTS)/eco_c
                   $(TOP_ECO_SCRIPTS)/clock_balance.tcl $(PROJECT_ROOT)/flow/common/fanout_tree.tcl
 TOP_ECO_RUN = $(TOP_ORFS) FLOW_VARIANT=eco $(2) run RUN_SCRIPT=$(TOP_ECO_SCRIPTS)/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
+# A step that stops with FLW-1062 has listed a pin without access and runs again (eco_access.tcl).
+TOP_ECO_RETRIED = rm -f $(TOP_ECO_RESULTS)/$(3); \
+	for attempt in 1 2 3 4 5 6; do \
+	    $(call TOP_ECO_RUN,$(1),$(2)) > $(TOP_WORK)/$(1).log 2>&1 && break; \
+	    if [ $$attempt -lt 6 ] && grep -q "FLW-1062" $(TOP_WORK)/$(1).log; then continue; fi; \
+	    tail -n 40 $(TOP_WORK)/$(1).log; echo "FAILED: see $(TOP_WORK)/$(1).log"; exit 1; \
+	done
+
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_RESULTS)/eco_named.odb: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SCRIPTS)/eco_extract.tcl $(TOP_ECO_COMMON)
@@ -196,22 +204,19 @@ $(TOP_ECO_RESULTS)/eco_named.odb: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SCRIPTS)/
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/
 	$(call logged,$(call TOP_ECO_RUN,eco_extract),$(TOP_WORK)/eco_extract.log)
 
-$(TOP_ECO_RESULTS)/eco_structure.odb: $(TOP_ECO_RESULTS)/eco_named.odb $(TOP_ECO_SCRIPTS)/eco_structure.tcl
-	$(call logged,$(call TOP_ECO_RUN,eco_structure),$(TOP_WORK)/eco_structure.log)
+$(TOP_ECO_RESULTS)/eco_structure.odb: $(TOP_ECO_RESULTS)/eco_named.odb $(TOP_ECO_SCRIPTS)/eco_structure.tcl \
+                                      $(TOP_ECO_SCRIPTS)/eco_access.tcl
+	$(call TOP_ECO_RETRIED,eco_structure,,eco_structure_access.txt)
 
-$(TOP_ECO_RESULTS)/eco_repair.odb: $(TOP_ECO_RESULTS)/eco_structure.odb $(TOP_ECO_SCRIPTS)/eco.tcl
-	$(call logged,$(call TOP_ECO_RUN,eco),$(TOP_WORK)/eco.log)
+$(TOP_ECO_RESULTS)/eco_repair.odb: $(TOP_ECO_RESULTS)/eco_structure.odb $(TOP_ECO_SCRIPTS)/eco.tcl $(TOP_ECO_SCRIPTS)/eco_access.tcl
+	$(call TOP_ECO_RETRIED,eco,,eco_repair_access.txt)
 
 $(TOP_ECO_RESULTS)/eco_repair_typical.spef: $(TOP_ECO_RESULTS)/eco_repair.odb $(TOP_ECO_SCRIPTS)/eco_fix_extract.tcl
 	$(call logged,$(call TOP_ECO_RUN,eco_fix_extract,CORNERS="slow typical fast"),$(TOP_WORK)/eco_fix_extract.log)
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/eco_repair_typical.spef $(TOP_ECO_SCRIPTS)/eco_fix.tcl
-	rm -f $(TOP_ECO_RESULTS)/eco_fix_access.txt
-	for attempt in 1 2 3 4; do \
-	    $(call TOP_ECO_RUN,eco_fix,CORNERS="slow typical fast") > $(TOP_WORK)/eco_fix.log 2>&1 && break; \
-	    if [ $$attempt -lt 4 ] && grep -q "FLW-1062" $(TOP_WORK)/eco_fix.log; then continue; fi; \
-	    tail -n 40 $(TOP_WORK)/eco_fix.log; echo "FAILED: see $(TOP_WORK)/eco_fix.log"; exit 1; \
-	done
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/eco_repair_typical.spef $(TOP_ECO_SCRIPTS)/eco_fix.tcl \
+                                 $(TOP_ECO_SCRIPTS)/eco_access.tcl
+	$(call TOP_ECO_RETRIED,eco_fix,CORNERS="slow typical fast",eco_fix_access.txt)
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(call logged,$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds,$(TOP_WORK)/eco_final.log)

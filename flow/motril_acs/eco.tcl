@@ -29,6 +29,7 @@ global_route -start_incremental
 source $::env(FLOW_SCRIPTS_DIR)/common/fanout_tree.tcl
 source $::env(FLOW_SCRIPTS_DIR)/motril_acs/clock_balance.tcl
 source $::env(FLOW_SCRIPTS_DIR)/motril_acs/eco_clock_pins.tcl
+source $::env(FLOW_SCRIPTS_DIR)/motril_acs/eco_access.tcl
 sta::worst_slack_cmd max
 set rewired {}
 set pins [eco_slow_clock_pins 0.25]
@@ -135,6 +136,8 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+set access_file $::env(RESULTS_DIR)/eco_repair_access.txt
+lappend rewired {*}[eco_access_nets $access_file]
 foreach name $rewired {
     set net [$block findNet $name]
     if {$net ne "NULL"} { dict set touched $name $net }
@@ -144,7 +147,7 @@ dict for {name net} $touched {
 }
 utl::info FLW 1002 "[dict size $touched] nets to route again."
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+eco_access_route $access_file -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 # ANTENNAS
 # Each antenna round routes the whole block again, 20 to 60 minutes apiece: the five rounds here

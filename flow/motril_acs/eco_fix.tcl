@@ -24,6 +24,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS_DIR)/common/fanout_tree.tcl
 source $::env(FLOW_SCRIPTS_DIR)/motril_acs/clock_balance.tcl
 source $::env(FLOW_SCRIPTS_DIR)/motril_acs/eco_clock_pins.tcl
+source $::env(FLOW_SCRIPTS_DIR)/motril_acs/eco_access.tcl
 sta::worst_slack_cmd max
 report_worst_slack -max
 report_worst_slack -min
@@ -464,36 +465,8 @@ foreach inst [$block getInsts] {
 utl::info FLW 1061 "Inputs over 300 um from their driver given a diode: $guarded."
 
 # LEGALIZATION AND ROUTING
-# Detailed routing of an ECO can stop with DRT-1231, a pin without an access point on a net that
-# was not touched: the first runs of this step stopped so at a reset pin of the frame control, whose
-# cell and neighbours it had not moved, and the pin_access command found an access point for that
-# pin. Routing again in the same session then began with 41,719 violations and lost only about 8%
-# of them an iteration. So the router's pin, which it names only in the log, goes into
-# eco_fix_access.txt and the session stops; the flow runs the step again, and each session starts
-# by taking the wires off the nets of every cell within 5 um of a listed pin.
+# Pins without an access point stop the step, which the flow runs again (eco_access.tcl).
 set access_file $::env(RESULTS_DIR)/eco_fix_access.txt
-
-proc eco_fix_nets_near {pin_name} {
-    set block [ord::get_db_block]
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} { utl::error FLW 1059 "eco_fix: no pin $pin_name" }
-    set box [[$iterm getInst] getBBox]
-    set x0 [expr {[$box xMin] - 5000}]
-    set x1 [expr {[$box xMax] + 5000}]
-    set y0 [expr {[$box yMin] - 5000}]
-    set y1 [expr {[$box yMax] + 5000}]
-    set nets {}
-    foreach inst [$block getInsts] {
-        set other [$inst getBBox]
-        if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
-        foreach pin [$inst getITerms] {
-            set net [$pin getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            lappend nets [$net getName]
-        }
-    }
-    return [lsort -unique $nets]
-}
 
 # Violations in a detailed routing DRC report; the report must exist.
 proc eco_fix_drc_count {drc_report} {
@@ -563,21 +536,7 @@ proc eco_fix_detailed_route {drc_report} {
     set previous ""
     for {set call 1} {$call <= 4} {incr call} {
         set end_iter [expr {$call == 1 ? 34 : 12}]
-        if {[catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $end_iter} message]} {
-            if {$message ne "DRT-1231"} { error "eco_fix: detailed routing stopped: $message" }
-            after 500
-            set log $::env(LOG_DIR)/eco_fix.log
-            set handle [open $log]
-            set text [read $handle]
-            close $handle
-            set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-            if {![llength $pins]} { utl::error FLW 1057 "eco_fix: DRT-1231 without a pin in $log" }
-            set pin_name [lindex $pins end]
-            set handle [open $::access_file a]
-            puts $handle $pin_name
-            close $handle
-            utl::error FLW 1062 "DRT-1231 at $pin_name, now listed in eco_fix_access.txt: run the step again."
-        }
+        eco_access_route $::access_file -output_drc $drc_report -verbose 1 -droute_end_iter $end_iter
         set left [eco_fix_drc_count $drc_report]
         if {!$left} return
         utl::warn FLW 1067 "Detailed routing call $call ended with $left violations."
@@ -745,16 +704,7 @@ if {$start_count} {
     lassign [eco_fix_antennas $violating 0] diodes moved splits
     utl::info FLW 1055 "Antennas before routing: $diodes diodes, $moved drivers moved, $splits buffers."
 }
-if {[file exists $access_file]} {
-    set handle [open $access_file]
-    set listed [split [string trim [read $handle]] "\n"]
-    close $handle
-    foreach pin_name $listed {
-        set nets [eco_fix_nets_near $pin_name]
-        lappend rewired {*}$nets
-        utl::info FLW 1060 "$pin_name had no access point in an earlier session: [llength $nets] nets by it lose their wires."
-    }
-}
+lappend rewired {*}[eco_access_nets $access_file]
 eco_fix_legalize_route $before $rewired $drc
 for {set round 1} {$round <= 4} {incr round} {
     set left [check_antennas -report_file $report]

@@ -15,6 +15,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS_DIR)/common/fanout_tree.tcl
 source $::env(FLOW_SCRIPTS_DIR)/motril_acs/clock_balance.tcl
 source $::env(FLOW_SCRIPTS_DIR)/motril_acs/eco_clock_pins.tcl
+source $::env(FLOW_SCRIPTS_DIR)/motril_acs/eco_access.tcl
 
 remove_fillers
 set before [dict create]
@@ -254,6 +255,8 @@ foreach inst [$block getInsts] {
 # Nets that lost or gained a pin without a cell of theirs moving: the clock nets that the pins left
 # and joined, and the read-data nets whose buffers were bypassed.
 foreach iterm $pins { lappend rewired [[$iterm getNet] getName] }
+set access_file $::env(RESULTS_DIR)/eco_structure_access.txt
+lappend rewired {*}[eco_access_nets $access_file]
 foreach name $rewired {
     set net [$block findNet $name]
     if {$net ne "NULL"} { dict set touched $name $net }
@@ -263,7 +266,7 @@ dict for {name net} $touched {
 }
 utl::info FLW 1002 "[dict size $touched] nets to route again."
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_structure_drc.rpt -verbose 1
+eco_access_route $access_file -output_drc $::env(REPORTS_DIR)/eco_structure_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
