@@ -1,0 +1,56 @@
+033: both levels from an empty build folder after the register port mend (in progress)
+=====================================================================================
+
+Commit 851892c changed the top's RTL: the register port takes no acknowledge while the
+``clk_corr`` domain is in reset, through a ``clk_reg`` synchronizer of ``corr_rst_n``. The test-mode
+SDCs lost their case analysis on the digitizer's outputs (commit 2742721). Run 033 builds both
+levels from an empty build folder with the committed flow, as ``make signoff`` does, in steps
+started by hand: the partition at commit b2a5cab (its sources have not changed since release 1.0),
+the top from commit 60fac35 on, on 8 threads (partition 4).
+
+Partition
+---------
+
+``make partition-views`` took 15 minutes (10:22 to 10:37 UTC) and ``signoff run
+signoff/lag_partition.toml --release`` gave the release run's figures::
+
+    figures: synth_cells=13498 die_area_um2=2.7791e+05 ... power_mw=20.537 period_ns=12.5
+             setup_slack_ns=0.10911 hold_slack_ns=0.086691
+    SIGNOFF PASS lag_partition: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+Top flow
+--------
+
+Synthesis took 41 s, placement 14 minutes and the tree, global and detailed routing and the final
+report 58 minutes (10:38 to 11:51 UTC). Scan stitching gave chain 7 83 flip-flops (81 before the
+two synchronizer stages)::
+
+    [INFO FLW-0913] Scan chain 7: 83 flip-flops in *u_reg_clock_mux*, 0 on the falling edge.
+    [INFO FLW-0965] Register port clock: 21 cells moved to 171 x 11 um at (2199, 1809)
+
+Global routing had no overflow (27.97% of the resources). Detailed routing was clean after seven
+iterations, and the flow's own antenna rounds ended with none.
+
+The four-state simulation of the synthesized top (before scan) with the partition's final netlist
+gave ``FOUR STATE PASS`` (600 samples over 600 correlator cycles, 2 register transfers, 0 errors).
+
+ECO
+---
+
+The structure step stopped in its detailed routing at a pin that it had not touched::
+
+    [ERROR DRT-1231] Pin u_regs/g_vv_entry\[1\].entry_q\[18\]$_DFF_PN0_/RESET_B does not have access point
+    Error: eco_structure.tcl, 266 DRT-1231
+
+A session that only loaded the flow's routed top and routed it again (``global_route
+-start_incremental``, ``-end_incremental``, ``detailed_route``) stopped at the same pin, and had
+2,665 violations by 30% of its first iteration with no edit at all. With ``-no_pin_access`` it had
+none by 40% of that iteration and stopped at the same pin; with 60 new diodes it aborted in the
+router's guide processing, since the new cells had no access points. So the ECO sessions' own pin
+access, computed with the routed wires in place, is the likely source of the thousands of
+violations that every ECO routing began with (runs 026 to 032), and of the stops at pins without
+access that only the last step handled. Commit 7398ed0 gives the structure and repair steps the
+last step's handling (the pin listed, the step run again with the wires off the nets of every cell
+within 5 um of it), and the flow runs the structure step again from the extraction.
+
+Status at landing: see the end of this record.

@@ -10,31 +10,30 @@ level-occupancy counter and a two-stage capture bus complete the block.
 
 ![Top level after its ECO, run 031: SRAM banks in the two upper rows with the integrators between them, the four partitions in the lower row, the correction unit and register file in the east band, the digitizer at mid-south, and the clock trunks from the mux drawn as thin lines](runs/031-top-eco.png)
 
-Both levels sign off on a dev build. The partition passes sign-off with the release bars (release
-run, commit 3dfaf78, and run 026). The top's layout of run 031, the ECO's last step
-(`eco_fix.tcl`, commit 05859c2) on run 026's repaired top (the release build of commit 29878f9),
-signs off: SIGNOFF PASS with the release bars, 33 checks (`signoff run signoff/motril_acs.toml
---release` at commit 0dc54cf, after `signoff/pending` was emptied), and every own check passes:
-flat timing in all three modes at ss and ff, insertion, capture bus, scan shift, four-state and
-utilization. What is not yet shown: a build from a clean
-checkout at the present commit. The committed repair step (commit 9ddda97) leaves its antenna
-violations to the last step instead of the five rounds that run 026's took, so `make signoff`
-from an empty build folder takes another path (run 032, not finished; see below). Release 1.0 is
-commit 3dfaf78, whose top ends in FAIL (see below and `doc/release.rst`). The RTL is frozen at
-commit 6e27eb9 (see the plan's RTL freeze section). Rows of the table below name the run that
-measured them.
+The top is not signed off at the present commit. Commit 851892c changed the top's RTL after run
+031 (the register port takes no acknowledge while the `clk_corr` domain is in reset), so the top is
+laid out again from synthesis in run 033, which had not finished when this was written (see below
+and its record). The partition's RTL did not change, and its build in run 033 signs off with the
+release bars (SIGNOFF PASS, 29 checks, the figures of the release run). The top
+figures in the table below are those of run 031, a dev build of the RTL before commit 851892c
+(frozen at commit 6e27eb9): its layout, the ECO's last step (`eco_fix.tcl`, commit 05859c2) on
+run 026's repaired top, signed off with the release bars (SIGNOFF PASS, 33 checks, at commit
+0dc54cf), and every own check passed. Since run 031 the test-mode SDCs no longer hold the
+digitizer's outputs at 0 (commit 2742721), and the four-state own check runs on the final
+netlists (commit e73f61a). Release 1.0 is commit 3dfaf78, whose top ends in FAIL (see below and
+`doc/release.rst`). Rows of the table name the run and commit that measured them.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | Throughput (bench workload) | at least 1,024 products per cycle | 1,024 | bench `test=workload` | 6e27eb9 |
 | Readout of a bank, ready high | at most 1,200 cycles | 623 | bench `test=workload` | 6e27eb9 |
-| Bench runs on the RTL, top | all pass | 15 of 15 items (10 runs) | runs/031 | 05859c2 |
-| Mutants, top (all, control) | 85%, 70% | 29 of 30, 19 of 20 | runs/031 | 05859c2 |
+| Bench runs on the RTL, top | all pass | 16 of 16 items (11 runs) | sign-off bench | 662b37a |
+| Mutants, top (all, control) | 85%, 70% | 29 of 30, 19 of 20 | sign-off mutants | 662b37a |
 | Mutants, partition, its own bench (all, control) | 85%, 70% | 30 of 30, 20 of 20 | release run | 3dfaf78 |
-| Coverage, lines and branches, top | 90% | 100%, 99.6% | runs/031 | 05859c2 |
-| `lag_partition` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the release bars | release run | 3dfaf78 |
-| `lag_partition` setup and hold, ss and ff, extracted | 0 ns | +0.109 ns, +0.087 ns | release run | 3dfaf78 |
-| `lag_partition` die area | at most 280,000 um2 | 277,910 um2 | release run | 3dfaf78 |
+| Coverage, lines and branches, top | 90% | 100%, 99.6% | sign-off coverage | 662b37a |
+| `lag_partition` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the release bars | runs/033 (partition) | b2a5cab |
+| `lag_partition` setup and hold, ss and ff, extracted | 0 ns | +0.109 ns, +0.087 ns | runs/033 (partition) | b2a5cab |
+| `lag_partition` die area | at most 280,000 um2 | 277,910 um2 | runs/033 (partition) | b2a5cab |
 | `lag_partition` static IR drop | 1% | 0.008% | runs/017 | 83053a4 |
 | `motril_acs` sign-off, three modes, after the ECO | SIGNOFF PASS | SIGNOFF PASS with the release bars, 33 checks passed (faults not applicable) | runs/031 | 0dc54cf |
 | `motril_acs` setup, ss / tt / ff, every mode | 0 ns | +0.254 ns at ss (func, into `u_reg_access/access_rdata[4]`); shift +1.577 ns and capture +2.072 ns at ss | runs/031 | 05859c2 |
@@ -50,7 +49,7 @@ measured them.
 | SRAM read catch, flat | within 0.5 ns of the SRAM | -0.099 ns at ss (the latest catch register is clocked before its SRAM) | runs/031 | 05859c2 |
 | Capture bus stages, final netlist | exactly 2 | 2 on all 72 bits | runs/031 | 05859c2 |
 | Scan shift through every chain | all pass | partition 4 chains, top 8 chains pass | runs/031 | 05859c2 |
-| Four-state simulation, control outputs after reset | no unknown | 0 errors in 600 cycles | runs/031 | 05859c2 |
+| Four-state simulation, control outputs after reset | no unknown | 0 errors in 600 cycles on the RTL (run 031); 0 errors in 600 cycles on run 033's synthesized top with the partition's final netlist | runs/031, runs/033 | 05859c2, 60fac35 |
 | Top die area | at most 5,350,000 um2 | 5,332,242 um2 (2,908.6 x 1,833.3 um, 1.59:1) | runs/031 | 05859c2 |
 | Top utilization by the plan's definition | 46% at start | 48.7% final | runs/031 | 05859c2 |
 | Channels between partitions | at most 30 um | 29.9 um | runs/031 | 05859c2 |
@@ -80,16 +79,23 @@ How run 031 got there (records in `runs/`):
 
 Still open:
 
-- A clean build of the present commit. Run 032 takes the committed path: the repair step without
-  antenna rounds (commit 9ddda97; 58 minutes in run 030 against run 026's 229), then the last step, which
-  gives the 108 leftovers diodes and buffers; it had not finished when these figures were written,
-  so `make signoff` from an empty build folder has not yet been seen to pass. One of its antenna
-  buffers sits on `u_sram_b3`'s clock net (`clk1`), a clock stage that run 031 does not have.
-- Release: a release build (`make release`) of the present commit has not been made. Run 026's
-  took 403 minutes without the last step; with it, a build is expected to take longer than a
-  session allows unless the last step's routing is made faster.
-- Hold at ff into `u_sram_b3`'s read address stands on 4 ps, through the SRAM's typical-only view
-  with its 10% derate.
+- The top at the present commit. Run 033 lays it out again from synthesis after the register port
+  mend (commit 851892c) with the committed flow, from an empty build folder. Its flow and
+  structure step have run (the structure step after two stops at pins without access, which the
+  ECO steps now list and take the wires off around, commit 7398ed0); its repair step, last step,
+  sign-off and own checks had not run when this was written. Until they pass, the present commit
+  is not signed off. The ECO's steps now keep a database each and the build folder keeps file
+  dates by content, so a build that stops resumes at the first step whose inputs changed.
+- Sign-off's `record` check will fail on the top's first run after the test-mode SDC change: the
+  early sign-off of run 033's synthesized top counts 20 timing exceptions against the 18 in
+  `runs/signoff.csv`, so the top needs a `--record` run once its layout is done.
+- Release: a release build (`make release`) of the present commit has not been made. The ECO's
+  last step has taken 200 minutes or more (runs 031 and 032), so a release build does not fit in
+  one working day unless its routing is made faster. A routed top loaded in a new session and
+  routed again with no edit started with thousands of violations (run 033), so each ECO routing
+  pays for the router's new pin access before its own edits.
+- Hold at ff into `u_sram_b3`'s read address stood on 4 ps in run 031, through the SRAM's
+  typical-only view with its 10% derate.
 
 Release 1.0 is commit 3dfaf78, built by `make release` from a clean checkout and an empty build
 folder on 2026-12-26 (193 minutes from 01:19 to 04:32 UTC, the partition flow on 4 threads and the top on 8). The partition
@@ -139,14 +145,19 @@ tests Python 3 with pytest and numpy.
 | `make partition-place`, `make partition-check` | the partition through global placement, and its floorplan and scan check |
 | `make early-partition`, `make early-top` | early sign-off of each level |
 | `make signoff` | every level from a clean checkout to GDS, the top's ECO, `signoff run` at every level, and the project's own scripts |
-| `make top-eco` | the ECO stage on the routed top: a structure step (port registers under their pins, clock pins to near leaves, partition pins balanced at ff), routed and extracted again, then repair and incremental routing |
+| `make top-eco` | the ECO stage on the routed top, one database a step: a structure step (port registers under their pins, clock pins to near leaves, partition pins balanced at ff), routed and extracted again, repair with incremental routing, and the last targeted fixes with their antenna rounds |
 | `make release` | as `make signoff`, with the release bars, then `make handoff` |
 | `make handoff`, `make flat-reports` | the hand-off views of both levels and the digitizer, and the flat timing reports |
 | `make own-checks` | the project's own checks on the routed levels: flat timing in every mode at ss and ff, insertion delay, capture bus, scan shift, four-state simulation, utilization |
 | `make picture ODB=... PNG=...` | the layout picture of a database |
 | `make views`, `make cases` | regenerate the digitizer views and the bench cases (both are committed) |
 
+Make judges stages by file dates. Before it reads them, `scripts/file_dates.py` gives every
+tracked file whose content has not changed since the last build its date from then, so a build in
+a fresh checkout redoes only the stages whose inputs changed.
+
 CI runs `bash .ci/run`, which installs what it needs, runs the steps above except `make signoff`,
 `make own-checks` and `make picture`, and ends with a line of the form `N passed, N failed`. Coverage
-runs in CI with the mutants. The full build and sign-off of `make signoff` take about three hours on
-15 cores and run outside CI.
+runs in CI with the mutants. The full build and sign-off of `make signoff` run outside CI and take
+most of a day on 15 cores (run 026's build of the flow and the first two ECO steps took 403 minutes,
+and the last step took 202 more in run 031).
