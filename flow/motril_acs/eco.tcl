@@ -17,6 +17,9 @@ report_check_types -max_slew -max_capacitance -violators
 
 # STARTING POINT
 remove_fillers
+source $::env(FLOW_SCRIPTS_DIR)/motril_acs/eco_access.tcl
+set access_file $::env(RESULTS_DIR)/eco_repair_access.txt
+eco_warm_router $access_file $::env(REPORTS_DIR)/eco_warm_drc.rpt
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -29,7 +32,6 @@ global_route -start_incremental
 source $::env(FLOW_SCRIPTS_DIR)/common/fanout_tree.tcl
 source $::env(FLOW_SCRIPTS_DIR)/motril_acs/clock_balance.tcl
 source $::env(FLOW_SCRIPTS_DIR)/motril_acs/eco_clock_pins.tcl
-source $::env(FLOW_SCRIPTS_DIR)/motril_acs/eco_access.tcl
 sta::worst_slack_cmd max
 set rewired {}
 set pins [eco_slow_clock_pins 0.25]
@@ -136,8 +138,6 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
-set access_file $::env(RESULTS_DIR)/eco_repair_access.txt
-lappend rewired {*}[eco_access_nets $access_file]
 foreach name $rewired {
     set net [$block findNet $name]
     if {$net ne "NULL"} { dict set touched $name $net }

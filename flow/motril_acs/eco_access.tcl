@@ -63,3 +63,22 @@ proc eco_access_route {access_file args} {
     close $handle
     utl::error FLW 1062 "DRT-1231 at $pin_name, now listed in [file tail $access_file]: run the step again."
 }
+
+# WARM START
+# The router takes pin access for every cell when it is first called in a session, here with the
+# routed wires in place, and its access points then differ from those that the wires were drawn
+# to: a session that only loaded the flow's routed top and routed it again had 2,665 violations by
+# 30% of its first iteration (run 033). So each step first calls the router with the access points
+# stored in the database, before any cell is added, to route the nets around listed pins. Its later
+# calls in the session take access anew only for new and moved cells: 60 diodes added to the routed
+# top then began their routing with 310 violations.
+proc eco_warm_router {access_file drc_report} {
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach name [eco_access_nets $access_file] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    eco_access_route $access_file -output_drc $drc_report -verbose 1 -no_pin_access -droute_end_iter 12
+}

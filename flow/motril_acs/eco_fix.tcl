@@ -66,6 +66,8 @@ proc eco_fix_outside {x y} {
 proc eco_fix_um {point} { lmap value $point { ord::dbu_to_microns [expr {round($value)}] } }
 
 remove_fillers
+set access_file $::env(RESULTS_DIR)/eco_fix_access.txt
+eco_warm_router $access_file $::env(REPORTS_DIR)/eco_fix_warm_drc.rpt
 file delete -force $::env(REPORTS_DIR)/eco_fix_cells.txt
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -465,9 +467,6 @@ foreach inst [$block getInsts] {
 utl::info FLW 1061 "Inputs over 300 um from their driver given a diode: $guarded."
 
 # LEGALIZATION AND ROUTING
-# Pins without an access point stop the step, which the flow runs again (eco_access.tcl).
-set access_file $::env(RESULTS_DIR)/eco_fix_access.txt
-
 # Violations in a detailed routing DRC report; the report must exist.
 proc eco_fix_drc_count {drc_report} {
     if {![file exists $drc_report]} { utl::error FLW 1068 "eco_fix: no DRC report $drc_report" }
@@ -704,7 +703,6 @@ if {$start_count} {
     lassign [eco_fix_antennas $violating 0] diodes moved splits
     utl::info FLW 1055 "Antennas before routing: $diodes diodes, $moved drivers moved, $splits buffers."
 }
-lappend rewired {*}[eco_access_nets $access_file]
 eco_fix_legalize_route $before $rewired $drc
 for {set round 1} {$round <= 4} {incr round} {
     set left [check_antennas -report_file $report]

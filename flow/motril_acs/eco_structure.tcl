@@ -18,6 +18,8 @@ source $::env(FLOW_SCRIPTS_DIR)/motril_acs/eco_clock_pins.tcl
 source $::env(FLOW_SCRIPTS_DIR)/motril_acs/eco_access.tcl
 
 remove_fillers
+set access_file $::env(RESULTS_DIR)/eco_structure_access.txt
+eco_warm_router $access_file $::env(REPORTS_DIR)/eco_structure_warm_drc.rpt
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -255,8 +257,6 @@ foreach inst [$block getInsts] {
 # Nets that lost or gained a pin without a cell of theirs moving: the clock nets that the pins left
 # and joined, and the read-data nets whose buffers were bypassed.
 foreach iterm $pins { lappend rewired [[$iterm getNet] getName] }
-set access_file $::env(RESULTS_DIR)/eco_structure_access.txt
-lappend rewired {*}[eco_access_nets $access_file]
 foreach name $rewired {
     set net [$block findNet $name]
     if {$net ne "NULL"} { dict set touched $name $net }
