@@ -53,4 +53,21 @@ access that only the last step handled. Commit 7398ed0 gives the structure and r
 last step's handling (the pin listed, the step run again with the wires off the nets of every cell
 within 5 um of it), and the flow runs the structure step again from the extraction.
 
+A second probe on the same routed top (6 threads) called the router first with ``-no_pin_access``
+after taking off the wires of the nets by the two pins the structure step had listed: 5 iterations
+to no violation in 142 s. In the same session 60 diodes beside random inputs, legalized with every
+other cell locked, then began their routing with 310 violations and were clean after 7 iterations
+(333 s; 1 antenna net after). Commit b9937bb gives every ECO step that warm start before its
+edits.
+
+The structure step ran with commit 7398ed0 (three sessions: two stops at ``RESET_B`` pins of the
+register file and ``u_integ3``, then 431 nets routed, 12,168 violations at iteration 0, clean
+after 15 iterations). The repair step started with the same commit and its routing of 744 nets
+began with 17,112 violations and stood at 4,336 after five iterations of about five minutes each,
+when it was stopped at 13:15 UTC and started again with commit b9937bb, keeping the structure
+step's database (``make top-eco -o eco_structure.odb``). Its warm start was clean after one
+iteration, and its routing then began with 17,116 violations: in this step the warm start made no
+difference to the first iteration, so most of those violations come from the 744 rerouted nets
+themselves.
+
 Status at landing: see the end of this record.
