@@ -68,6 +68,8 @@ when it was stopped at 13:15 UTC and started again with commit b9937bb, keeping 
 step's database (``make top-eco -o eco_structure.odb``). Its warm start was clean after one
 iteration, and its routing then began with 17,116 violations: in this step the warm start made no
 difference to the first iteration, so most of those violations come from the 744 rerouted nets
-themselves.
+themselves. The structure step's database and extraction were then dated after commit b9937bb
+by hand, so that a later ``make top-eco`` resumes at the repair step instead of running the
+structure step again for a change that touches only its routing.
 
 Status at landing: see the end of this record.
