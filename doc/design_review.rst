@@ -216,7 +216,7 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - medium
      - ``make top-eco``: repair from extracted wires, incremental routing of the touched nets, the
        flow's final report and GDS. Sign-off holds it to the flow's layout with its frozen check.
-     - Runs 022 to 027 and their sign-off; the frozen check reports no change of ports, logic, pins or outline (runs 026 and 027 too). No antenna violation was left on runs 024 and 025; run 026 left 3 nets and run 027, whose last ECO step checks again after each of its routings, 1 net. Runs 029 and 030 (the mended late-buffer rule; in 030 the repair step leaves its antennas to the last step) were stopped at a session's end. Run 031 (the last step on run 026's repaired top, with routing in capped calls): 0 antenna nets, frozen 0 changes, and the top's sign-off passes with the release bars. Closed on run 031's dev build; run 032, the committed path through the repair step without antenna rounds, had not finished when this row was written.
+     - Runs 022 to 027 and their sign-off; the frozen check reports no change of ports, logic, pins or outline (runs 026 and 027 too). No antenna violation was left on runs 024 and 025; run 026 left 3 nets and run 027, whose last ECO step checks again after each of its routings, 1 net. Runs 029 and 030 (the mended late-buffer rule; in 030 the repair step leaves its antennas to the last step) were stopped at a session's end. Run 031 (the last step on run 026's repaired top, with routing in capped calls): 0 antenna nets, frozen 0 changes, and the top's sign-off passes with the release bars. Closed on run 031's dev build; run 032, the committed path through the repair step without antenna rounds, was stopped with no result, and run 033 (the present RTL) had not reached its last step when this row was written.
    * - M-1
      - The mutant ``u_part1.unloading`` never reset survived the top's bench.
      - low

@@ -431,9 +431,9 @@ the last release build. Against the rows that stood before it (run 027):
        5.594 ns at ss (run 027: hold -1.630 ns, pins 0.144 ns).
      - 0 ns, 0.1 ns
 
-What a clean build of the present commit gives has not been shown: its repair step leaves its
-antenna violations to the last step (run 032, not finished when this was written), and its
-layout, clocks and figures may differ from run 031's.
+The figures above are run 031's, a layout of the RTL before the register port's ``corr_rst_n``
+synchronizer. The build of the present RTL (run 033) had not passed its repair step when this was
+written, so its layout, clocks and figures may differ from run 031's.
 
 The register port's read-data and holding registers stand under their pins on the north edge in
 runs 026 to 031, so the ``reg_rdata`` outputs leave their registers through one output buffer beside the

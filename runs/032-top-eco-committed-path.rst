@@ -1,5 +1,5 @@
-032: the committed ECO path, the last step after a repair step without antenna rounds (in progress)
-===================================================================================================
+032: the committed ECO path, the last step after a repair step without antenna rounds (stopped)
+===============================================================================================
 
 Run 032 repeats run 030's last step with the routing of commit 05859c2, on run 030's repaired top:
 run 026's structure step (the release build of commit 29878f9) repaired by ``eco.tcl`` of commit
@@ -26,9 +26,8 @@ Routing::
                its box (net4396, slow_pin_chain_net7038 and four of the frame control) were routed
                anew; calls 2 and 3 ended with 1 violation each, the same 6 nets
 
-Status at landing (05:00 UTC): routing 2 was in its fourth and last call, after which the step
-checks antennas again. No result, no sign-off. The
-session's end stops it.
+At 05:00 UTC routing 2 was in its fourth and last call, after which the step checks antennas
+again. The run was stopped there, with no result and no sign-off, and its build folder was not kept.
 
 What it shows so far: on this path the last step's first antenna round meets 57 violations where
 run 031 met 11, and each round's routing takes about an hour, so the step runs longer than run

@@ -1,5 +1,5 @@
-033: both levels from an empty build folder after the register port mend (in progress)
-=====================================================================================
+033: both levels from an empty build folder after the register port mend (stopped in the repair step)
+=====================================================================================================
 
 Commit 851892c changed the top's RTL: the register port takes no acknowledge while the
 ``clk_corr`` domain is in reset, through a ``clk_reg`` synchronizer of ``corr_rst_n``. The test-mode
@@ -72,4 +72,69 @@ themselves. The structure step's database and extraction were then dated after c
 by hand, so that a later ``make top-eco`` resumes at the repair step instead of running the
 structure step again for a change that touches only its routing.
 
-Status at landing: see the end of this record.
+Where the repair step's violations are
+--------------------------------------
+
+A third probe ran the repair step of commit b9937bb on a copy of the structure step's database,
+capped at its first routing iteration (6 threads, 14:15 to 14:27 UTC; the same 17,116 violations
+during that iteration). Its report after the iteration's post-processing holds 8,369 violations
+(6,737 shorts, 1,619 metal spacing, 13 cut), 3,604 of them on met1 and 1,634 on met2 in one box:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box (um)
+     - Violations
+   * - x 2,200 to 2,400, y 1,600 to 2,000
+     - 5,395 (median at x 2,327, y 1,796)
+   * - x 1,800 to 2,000, y 1,200 to 1,400
+     - 685
+   * - x 2,400 to 2,800, y 1,400 to 1,600
+     - 1,046
+   * - elsewhere
+     - 1,243
+
+The box is the strip under the ``reg_*`` pins on the north edge, where the structure step moves
+the register port's handshake cells (21, in a 171 x 11 um box at x 2,199, y 1,809), 13 read-data
+and 39 holding registers with their buffers, and 485 antenna diodes beside their gates. The nets
+named most often there are the supplies, ``reg_wdata[27]``, ``scan_en`` tree nets, clock-pin nets
+and frame-control nets. So two thirds of the violations gather where the structure step crowds
+cells under the pins. Spreading those cells over more rows, or moving fewer diodes there, is the
+next thing to try.
+
+Two more probes from the extraction of the flow's top (structure step, then the repair step capped
+at its first iteration, commit b9937bb's scripts on 4 and 6 threads) weighed the diodes and the
+warm start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure step
+     - Its routing, iteration 0
+     - Repair step's routing, iteration 0
+   * - cold, diodes moved beside their gates (run 033)
+     - 12,168 (431 nets)
+     - 17,112 (744 nets)
+   * - warm start, diodes moved (commit b9937bb)
+     - 11,193 (349 nets, the 82 nets by the listed pins routed in the warm start)
+     - not reached by landing (its structure routing still at 25 violations after 19 iterations)
+   * - warm start, the 485 diodes taken out instead of moved (probe only)
+     - 9,023
+     - 16,006 (716 nets)
+
+Taking the diodes out lowered the repair step's first iteration by 6%, so the diodes are not the
+main load there. The repair step's own cells under the pins (hold buffers on the ``reg_*`` inputs
+and the split long routes) remain the likely source; this was not measured.
+
+Status at landing
+-----------------
+
+The repair step's routing (commit b9937bb, 8 threads) went 17,116, 8,369, 7,443, 4,878, 4,240,
+3,901, 3,650, 3,594, 3,461, 3,440, 2,671 and 2,332 violations over its first 12 iterations, about
+five minutes each, and was in its 13th at 15:10 UTC. The last step, the final report, sign-off and
+the own checks had not run, and the run was stopped there. The flow's databases up to the
+structure step are in the build folder, and on that folder ``make top-eco`` resumes at the repair step.
+
+Not done in this run: the top's sign-off, flat timing, scan shift on the final netlists, the
+four-state simulation on the final netlists, and a ``--record`` sign-off for the test-mode SDC's
+new exceptions (the early sign-off of the synthesized top counts 20 against the 18 recorded).

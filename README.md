@@ -81,19 +81,24 @@ Still open:
 
 - The top at the present commit. Run 033 lays it out again from synthesis after the register port
   mend (commit 851892c) with the committed flow, from an empty build folder. Its flow and
-  structure step have run (the structure step after two stops at pins without access, which the
-  ECO steps now list and take the wires off around, commit 7398ed0); its repair step, last step,
-  sign-off and own checks had not run when this was written. Until they pass, the present commit
-  is not signed off. The ECO's steps now keep a database each and the build folder keeps file
-  dates by content, so a build that stops resumes at the first step whose inputs changed.
+  structure step have run (the structure step after two stops at pins without access, which all
+  ECO steps now list and take the wires off around, commit 7398ed0). Its repair step's routing was
+  still running when this was written, at 2,332 violations after 12 iterations of about five
+  minutes: two thirds of its first-iteration violations lie in the strip under the `reg_*` pins,
+  where the structure step crowds the port registers and their buffers. The last step, sign-off
+  and own checks had not run, so the present commit is not signed off. The ECO's steps keep a database
+  each and the build folder keeps file dates by content, so a build that stops resumes at the
+  first step whose inputs changed.
 - Sign-off's `record` check will fail on the top's first run after the test-mode SDC change: the
   early sign-off of run 033's synthesized top counts 20 timing exceptions against the 18 in
   `runs/signoff.csv`, so the top needs a `--record` run once its layout is done.
 - Release: a release build (`make release`) of the present commit has not been made. The ECO's
   last step has taken 200 minutes or more (runs 031 and 032), so a release build does not fit in
   one working day unless its routing is made faster. A routed top loaded in a new session and
-  routed again with no edit started with thousands of violations (run 033), so each ECO routing
-  pays for the router's new pin access before its own edits.
+  routed again with no edit started with thousands of violations (run 033), since the router takes
+  pin access anew with the wires in place. Each ECO step now first routes on the stored access
+  points (commit b9937bb), which cut a 60-diode edit's first iteration from thousands of
+  violations to 310, but left the repair step's 17,116 as they were.
 - Hold at ff into `u_sram_b3`'s read address stood on 4 ps in run 031, through the SRAM's
   typical-only view with its 10% derate.
 
