@@ -56,10 +56,29 @@ for {set round 0} {$round < 8} {incr round} {
 # the south band: reg_rdata[4] drove its pin over 1.7 mm (2.71 ns of slew at ss), and in the test
 # modes the registers' clock stood up to 1.77 ns after the mean of the port registers (limit 1.5),
 # since their gated tree reached them over the whole east half (run 025). Each register more than
-# 150 um from its pin moves under the pin with its output buffer; a buffer between the two is left
+# 150 um from its pin moves to the pins with its output buffer; a buffer between the two is left
 # to its other loads, or removed when it has none. Their clock pins then take a leaf of the gated
 # tree near the pins (below), and the repair step buffers the longer data and scan nets.
+#
+# The 80 reg_* pins stand 0.92 um apart over 70 um of the north edge. Registers and buffers put
+# straight under them, three heights for all, were legalized into a strip at 80 to 118% of its
+# rows (25 x 10 um boxes) where the flow's placement had left 30 to 100%, and the routing of the
+# structure step (11,193 violations at its first iteration, 25 still after 19) and of the repair
+# step (17,116, then 2,332 after 12 iterations of about 5 minutes on 3 busy threads) spent most of
+# its time there (run 033). The cells now fan out from the pins' centre over 3.5 times their span:
+# registers in six staggered rows 25 to 60 um below the core's edge, buffers in the top 8 to 19 um.
+# With that, the structure step's routing was clean after 7 iterations (9,127 at the first) in a
+# probe of run 033.
 set core_top [[$block getCoreArea] yMax]
+set fan_pins {}
+foreach bterm [$block getBTerms] {
+    if {![string match reg_* [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    lappend fan_pins [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set ::fan_centre [expr {([tcl::mathfunc::min {*}$fan_pins] + [tcl::mathfunc::max {*}$fan_pins]) / 2}]
+proc fan_x {x} { return [expr {round($::fan_centre + ($x - $::fan_centre) * 3.5)}] }
+set fan_index 0
 set moved_registers {}
 set moved_chain_cells {}
 # Nets that lose or gain a pin while none of their cells moves; routed again below.
@@ -102,9 +121,10 @@ foreach bterm [$block getBTerms] {
             }
         }
     }
-    $output_buffer setLocation [expr {$port_x}] [expr {$core_top - 8000}]
+    $output_buffer setLocation [fan_x $port_x] [expr {$core_top - 8000 - 2720 * ($fan_index % 3)}]
     lappend moved_chain_cells $output_buffer
-    $register setLocation [expr {$port_x}] [expr {$core_top - 30000}]
+    $register setLocation [fan_x $port_x] [expr {$core_top - 25000 - 7000 * ($fan_index % 6)}]
+    incr fan_index
     lappend moved_registers $register
     utl::info FLW 1014 [format "%s: register %s moved %.0f um to its pin" [$bterm getName] [$register getName] [expr {(abs($rx - $port_x) + abs($ry - $core_top)) / 1000.0}]]
 }
@@ -114,7 +134,7 @@ utl::info FLW 1015 "Read-data registers moved to their pins: [llength $moved_reg
 # The holding registers of reg_wdata, reg_addr and reg_we stood up to 800 um from the leaves of
 # their gated tree, and two of them 6.09 ns into clk_reg at ss behind a clock buffer of their own,
 # 0.3 ns over what the test modes' port skew allows (structure step of run 026). Each holding
-# register more than 150 um from its pin moves under the pin, with the chain of single-load buffers
+# register more than 150 um from its pin moves to the pins, with the chain of single-load buffers
 # (input, wire and hold buffers) between the pin and its D input. A pin whose net branches before
 # the register keeps its place.
 set held 0
@@ -154,11 +174,12 @@ foreach bterm [$block getBTerms] {
     if {$distance <= 150.0} continue
     set step 0
     foreach inst $chain {
-        $inst setLocation [expr {$port_x}] [expr {$core_top - 8000 - 2720 * ($step % 4)}]
+        $inst setLocation [fan_x $port_x] [expr {$core_top - 8000 - 2720 * (($step + $fan_index) % 5)}]
         lappend moved_chain_cells $inst
         incr step
     }
-    $register setLocation [expr {$port_x}] [expr {$core_top - 40000}]
+    $register setLocation [fan_x $port_x] [expr {$core_top - 25000 - 7000 * ($fan_index % 6)}]
+    incr fan_index
     lappend moved_registers $register
     incr held
     utl::info FLW 1018 [format "%s: register %s moved %.0f um to its pin with %d buffers" $name [$register getName] $distance [llength $chain]]
