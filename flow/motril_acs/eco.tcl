@@ -147,7 +147,7 @@ dict for {name net} $touched {
 }
 utl::info FLW 1002 "[dict size $touched] nets to route again."
 global_route -end_incremental
-eco_access_route $access_file -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+eco_access_route $access_file -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -droute_end_iter 64
 
 # ANTENNAS
 # Each antenna round routes the whole block again, 20 to 60 minutes apiece: the five rounds here

@@ -71,7 +71,9 @@ proc eco_access_route {access_file args} {
 # 30% of its first iteration (run 033). So each step first calls the router with the access points
 # stored in the database, before any cell is added, to route the nets around listed pins. Its later
 # calls in the session take access anew only for new and moved cells: 60 diodes added to the routed
-# top then began their routing with 310 violations.
+# top then began their routing with 310 violations. The router keeps the iteration cap of this call
+# for the rest of the session (the repair step's routing stopped at its 12th iteration with 21
+# violations in a probe of run 033), so each later call names its own.
 proc eco_warm_router {access_file drc_report} {
     set block [ord::get_db_block]
     global_route -start_incremental

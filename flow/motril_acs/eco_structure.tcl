@@ -287,7 +287,7 @@ dict for {name net} $touched {
 }
 utl::info FLW 1002 "[dict size $touched] nets to route again."
 global_route -end_incremental
-eco_access_route $access_file -output_drc $::env(REPORTS_DIR)/eco_structure_drc.rpt -verbose 1
+eco_access_route $access_file -output_drc $::env(REPORTS_DIR)/eco_structure_drc.rpt -verbose 1 -droute_end_iter 64
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
