@@ -279,7 +279,11 @@ utl::info FLW 1036 "Late clock-pin buffers fed anew: $raised, with $delays delay
 # CLOCK SLEW AT TT
 # Leaves that took clock pins in the structure step drove them at up to 247 ps of slew at tt
 # against 150 ps (run 026). A leaf with a pin over 135 ps at tt: a smaller clock buffer becomes a
-# clkbuf_16; a clkbuf_16 gets a twin on the same input net, by its farther half of the loads.
+# clkbuf_16; a clkbuf_16 gets a twin on the same input net. Where the leaf drives loads more than
+# 150 um from it (clock-pin buffers that the structure step hung on it), the twin stands beside the
+# leaf and takes those loads alone; otherwise it takes the farther half of the loads, by them. (A
+# twin by the farther half took a clock-pin buffer 500 um away with registers by the leaf, and its
+# registers stood at 152 ps at sign-off: run 033.)
 set slow_leaves [dict create]
 set worst_tt 0.0
 foreach pin $all_pins {
@@ -317,18 +321,27 @@ dict for {name pins} $slow_leaves {
         continue
     }
     set location [balance_location $inst]
-    set far ""
-    set far_distance -1
-    foreach half [fanout_split $loads [expr {([llength $loads] + 1) / 2}]] {
-        set distance [balance_distance [fanout_center $half] $location]
-        if {$distance > $far_distance} {
-            set far $half
-            set far_distance $distance
+    set far {}
+    foreach iterm $loads {
+        if {[balance_distance [balance_location $iterm] $location] > 0.150} { lappend far $iterm }
+    }
+    if {[llength $far] && [llength $far] < [llength $loads]} {
+        set twin_location $location
+    } else {
+        set far ""
+        set far_distance -1
+        foreach half [fanout_split $loads [expr {([llength $loads] + 1) / 2}]] {
+            set distance [balance_distance [fanout_center $half] $location]
+            if {$distance > $far_distance} {
+                set far $half
+                set far_distance $distance
+            }
         }
+        set twin_location [fanout_center $far]
     }
     set input_net [[$inst findITerm A] getNet]
     insert_buffer -net $name -load_pins [lmap iterm $far { balance_pin_name $iterm }] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-        -location [eco_fix_um [eco_fix_outside {*}[fanout_center $far]]] -buffer_name clock_twin -net_name clock_twin_net
+        -location [eco_fix_um [eco_fix_outside {*}$twin_location]] -buffer_name clock_twin -net_name clock_twin_net
     set twin_net [[lindex $far 0] getNet]
     $twin_net setSigType CLOCK
     set twin [[balance_driver $twin_net] getInst]
@@ -364,8 +377,10 @@ proc eco_fix_chain {net pins cell step_um prefix} {
 # SLOW DATA PINS
 # The structure step moved read-data registers under their pins at the north edge, and the scan
 # enable of reg_rdata[4] stayed on a net by the capture bus, 1.5 mm away: 1.627 ns of slew at ss
-# against 1.5 (run 026). Pins over 1.35 ns at ss get a chain of buf_8 repeaters of their own, 500 um
-# apart, from their net's driver.
+# against 1.5 (run 026). Pins over 1.2 ns at ss get a chain of buf_8 repeaters of their own, 500 um
+# apart, from their net's driver. (At 1.35 ns the scan enable of reg_rdata[2] and [3] passed at
+# 1.32 ns, and sign-off read 1.63 ns there once the antenna rounds had given the net a diode and
+# routed it again: run 033.)
 set slow_data [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
@@ -374,7 +389,7 @@ foreach net [$block getNets] {
         set pin [sta::find_pin [balance_pin_name $iterm]]
         if {$pin eq "NULL" || $pin eq ""} continue
         set vertex [lindex [$pin vertices] 0]
-        if {max([$vertex slew rise max], [$vertex slew fall max]) > 1.35e-9} { dict lappend slow_data [$net getName] $iterm }
+        if {max([$vertex slew rise max], [$vertex slew fall max]) > 1.2e-9} { dict lappend slow_data [$net getName] $iterm }
     }
 }
 set chained 0
@@ -385,7 +400,7 @@ dict for {name pins} $slow_data {
         continue
     }
     set buffers [eco_fix_chain $net $pins sky130_fd_sc_hd__buf_8 500.0 slow_pin_chain]
-    utl::info FLW 1042 "Net $name: [llength $pins] pins over 1.35 ns at ss take a chain of $buffers repeaters."
+    utl::info FLW 1042 "Net $name: [llength $pins] pins over 1.2 ns at ss take a chain of $buffers repeaters."
     incr chained
 }
 utl::info FLW 1043 "Nets with slow data pins given chains: $chained."
