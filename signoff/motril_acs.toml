@@ -105,6 +105,13 @@ to = ["scan_out"]
 reason = "chain 7 ends on a write-data holding register, so scan_out[7] shows it in every mode; the port is read only while shifting"
 
 [[crossing]]
+scheme = "other"
+from = ["u_digitizer.code", "u_digitizer.frame"]
+to = ["u_capture.code_fall_q", "u_capture.frame_fall_q"]
+modes = ["shift", "capture"]
+reason = "test modes: adc_clk is stopped for the whole test, so the digitizer holds a code that is not known; the nine capture registers on clk_scan take it, and the pattern generator masks them in every capture (integration notes, Port budgets)"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
 reason = "holding registers, loaded only when a request is accepted and read in clk_corr after the synchronized request"
