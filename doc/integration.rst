@@ -355,9 +355,8 @@ The protocol is as follows:
 
 Chain 4 begins with the falling-edge registers of the digitizer capture. A lockup latch
 (``scan_lockup_4``, ``sky130_fd_sc_hd__dlxtn_1``) sits between ``scan_in[4]`` and the first of
-them and is open while the clock is low. It adds no shift cycle. The scan shift simulation passed on all eight chains
-in run 031 (chain 7 then had 81 flip-flops, before the register port's ``corr_rst_n``
-synchronizer), so the tester drives chain 4 like the others.
+them and is open while the clock is low. It adds no shift cycle. The scan shift simulation passed
+on all eight chains of run 033's final netlist, so the tester drives chain 4 like the others.
 
 Power
 -----
@@ -405,43 +404,41 @@ had 0.603 ns at ss (six of 768 over the bound).
 Open limits
 -----------
 
-``signoff/pending`` is empty since commit 0dc54cf. The top's figures are from run 031 (run 026's
-repaired top with the ECO's last step of commit 05859c2, signed off as a dev build); run 026 is
-the last release build. Against the rows that stood before it (run 027):
+``signoff/pending`` is empty since commit 0dc54cf. The top's figures are from run 033 (the RTL
+with the register port's ``corr_rst_n`` synchronizer, built from an empty build folder, signed off
+at commit 546f93c); run 026 is the last release build. Against run 031, the layout of the RTL
+before that synchronizer:
 
 .. list-table::
    :header-rows: 1
 
    * - Key
-     - Run 031
+     - Run 033
      - Limit
    * - ``motril_acs:clocks``
-     - ``clk_corr`` port registers 0.415 ns from their mean at ss, test modes 1.411 ns, clock-pin
-       slew at tt 137.9 ps worst (run 027: 2.16 ns, 2.18 ns, 133 ps).
+     - ``clk_corr`` port registers 0.435 ns from their mean at ss, test modes 0.875 ns, clock-pin
+       slew at tt 137.9 ps worst (run 031: 0.415 ns, 1.411 ns, 137.9 ps).
      - 0.5 ns (``clk_corr``), 1.5 ns (others), 150 ps
    * - ``motril_acs:slack``
-     - Setup +0.254 ns at ss; hold +0.216 ns at ss and +0.004 ns at ff, into ``u_sram_b3``'s read
-       address through its typical-only view (run 027: hold -1.63 ns, setup -0.155 ns).
+     - Setup +0.139 ns at ss; hold +0.289 ns at ss and +0.027 ns at ff, into ``u_sram_b1``'s write
+       data through its typical-only view (run 031: +0.254 ns, +0.216 ns, +0.004 ns).
      - 0 ns
    * - ``motril_acs:antenna``
-     - No net over its ratio (run 027: one).
+     - No net over its ratio.
      - the kit's ratios
    * - ``flat_timing``
-     - Met in every mode at ss and ff; partition clock pins 0.045 ns apart at ff; insertion
-       5.594 ns at ss (run 027: hold -1.630 ns, pins 0.144 ns).
+     - Met in every mode at ss and ff; partition clock pins 0.023 ns apart at ff; insertion
+       5.737 ns at ss (run 031: 0.045 ns, 5.594 ns).
      - 0 ns, 0.1 ns
 
-The figures above are run 031's, a layout of the RTL before the register port's ``corr_rst_n``
-synchronizer. The build of the present RTL (run 033) had not passed its repair step when this was
-written, so its layout, clocks and figures may differ from run 031's.
-
-The register port's read-data and holding registers stand under their pins on the north edge in
-runs 026 to 031, so the ``reg_rdata`` outputs leave their registers through one output buffer beside the
-pin (in run 025 ``reg_rdata[4]`` crossed 1.7 mm to its pin).
+The register port's read-data and holding registers stand by their pins on the north edge from
+run 026 on (in run 033 fanned out over about 250 um of the edge, 25 to 60 um below it), so the
+``reg_rdata`` outputs leave their registers through one output buffer near the pin (in run 025
+``reg_rdata[4]`` crossed 1.7 mm to its pin).
 
 Setup, hold and recovery are met in all three modes at ss, tt and ff in run 025, by sign-off and
-by flat timing, in run 026 by sign-off, and in run 031 by both, so the port budgets of every mode
-hold there. Run 027 missed hold and one setup path inside the block, not at its ports. The output slew at the ``reg_rdata`` ports
+by flat timing, in run 026 by sign-off, and in runs 031 and 033 by both, so the port budgets of
+every mode hold there. Run 027 missed hold and one setup path inside the block, not at its ports. The output slew at the ``reg_rdata`` ports
 is the one electrical figure an integrator sees at the pins.
 
 What was run
@@ -451,6 +448,6 @@ These notes take the partition's figures from run 017 and the release run, and t
 025: its sign-off report and the flat timing, insertion and scan shift reports that
 ``make own-checks`` wrote for it. The hand-off views listed in the release notes were written by
 ``make handoff`` in the release run (commit 3dfaf78, the layout of run 024). The open-limits
-table above takes run 031's sign-off and own checks. Run 031 signed off the top as a dev build;
+table above takes run 033's sign-off and own checks. Run 033 signed off the top as a dev build;
 no hand-off views were written from it, and the port budgets and figures in the body of these
 notes were not read again on it.

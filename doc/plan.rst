@@ -425,10 +425,15 @@ registers that it spread to the south band set the test-mode port skew (1.77 ns 
 The ECO on the routed top therefore begins with a structure step (``eco_structure.tcl``), which
 is routed and extracted before any repair:
 
-* Each read-data register more than 150 um from its ``reg_rdata`` pin moves under the pin with its
+* Each read-data register more than 150 um from its ``reg_rdata`` pin moves to the pins with its
   output buffer, and each holding register of ``reg_wdata``, ``reg_addr`` and ``reg_we`` with the
-  chain of single-load buffers between its pin and its D input. The antenna diodes of a net whose
-  cells all moved go beside its gate.
+  chain of single-load buffers between its pin and its D input. The 80 ``reg_*`` pins stand
+  0.92 um apart over 70 um, so the moved cells fan out from the pins' centre over 3.5 times that
+  span: registers in six staggered rows 25 to 60 um below the core edge, buffers in its top 8 to
+  19 um. (Put straight under their pins, they filled that strip to 80 to 118% of its rows, and the
+  routing of the structure and repair steps spent most of its iterations there; fanned out, the
+  structure step routed clean in 7 iterations and the repair step in 17, run 033.) The antenna
+  diodes of a net whose cells all moved go beside its gate.
 * Every register clock pin with more than 0.25 ns of slew at ss, and every moved register's, takes
   the nearest leaf of its own clock source (the mux for free-running registers, its gate for gated
   ones; inverters end the search) within 200 um. The rest get a clock buffer by the pins, at most
@@ -464,9 +469,13 @@ in run 026:
   ``word_state[1]`` and ``word_frame`` at +0.261 ns, the synchronizers at +0.163 ns, and clk_corr port
   skew 0.415 ns at ss.
 * A leaf with a register clock pin over 135 ps of slew at tt: a smaller clock buffer becomes a
-  clkbuf_16, and a clkbuf_16 gets a twin on its own input net for the farther half of its loads.
-* A data pin over 1.35 ns of slew at ss gets a chain of buf_8 repeaters of its own, 500 um apart,
-  from its net's driver.
+  clkbuf_16, and a clkbuf_16 gets a twin on its own input net. The twin stands beside the leaf and
+  takes the loads over 150 um from it, or, where there are none, the farther half of the loads,
+  by them. (A twin by the farther half took a clock-pin buffer 500 um away with registers by the
+  leaf, and those registers stood at up to 152 ps at sign-off, run 033.)
+* A data pin over 1.2 ns of slew at ss gets a chain of buf_8 repeaters of its own, 500 um apart,
+  from its net's driver. (At 1.35 ns a scan enable read 1.32 ns in the step and 1.63 ns at
+  sign-off, once the antenna rounds had given its net a diode and routed it again, run 033.)
 * The falling-edge scan flops of the digitizer capture, which have half a scan clock period for
   ``scan_en``, take it from the port's input buffer through a chain of buf_16 beside the tree's
   own stages on their path, leaving out the tree's 1 mm detour.
@@ -491,6 +500,11 @@ in run 026:
   did not touch; routing again in the same session then converged at about 8% of its violations
   an iteration (run 027). The step lists the pin and stops, and the flow runs it again, taking the
   wires off the nets within 5 um of each listed pin before the first routing.
+  The structure and repair steps do the same (commit 7398ed0). Each of the three steps first
+  routes once on the access points stored in the database (``-no_pin_access``, at most 12
+  iterations) before its edits: a routed top loaded in a new session and routed again with no
+  edit otherwise began with thousands of violations (run 033). The router keeps an iteration cap
+  for the rest of the session, so each later routing call names its own.
 
 Insertion delay from ``clk_out`` to every flop, the partitions' own trees included, is limited to
 6.0 ns at ss. We plan the split below. The four partition clock pins are held within 0.1 ns of

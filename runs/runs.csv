@@ -30,5 +30,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 030,motril_acs,eco_fix routing,-,-,-,-,-,-,9ddda97,repair step without antenna rounds (58 min against 229; same routing; 110 violations left) then the last step: first routing clean in 31 iterations; 57 antenna violations after it; second routing held 1 violation; stopped at session end, no result
 031,motril_acs,6_final eco,0.254,-,0.216,0,1,443569,05859c2,ECO last step with the arrival window and hold floor on run 026's repaired top; routing in capped calls with the nets at a remaining violation routed anew; the router kept 1 met1 spacing violation that sign-off's DRC and routing check do not find; antenna 0; port skew 0.415/1.411 ns; hold +0.004 ns at ff; flat timing met in every mode; with pending emptied (0dc54cf) SIGNOFF PASS with the release bars, 33 checks
 032,motril_acs,eco_fix routing,-,-,-,-,-,-,05859c2,committed path: repair step without antenna rounds (9ddda97) then the last step with capped routing calls; first routing clean in 31 iterations; 57 antenna violations; round 1 (38 diodes; 21 buffers; 1 driver moved) routing held 1 violation through three calls at landing; no result
-033,motril_acs,eco repair routing,-,-,-,0,-,-,b9937bb,register port mend (851892c) from an empty build folder: partition SIGNOFF PASS with the release bars; top flow clean (no overflow; 7 routing iterations); structure step after two stops at RESET_B pins without access (7398ed0); repair routing of 744 nets began at 17116 violations (two thirds under the reg_* pins) and stood at 2332 after 12 iterations; stopped there; no result
+033,motril_acs,6_final eco,0.139,-,0.289,0,0,440704,546f93c,register port mend (851892c) from an empty build folder; ECO structure step with the port cells fanned out from the reg_* pins (99109dc; routed clean in 7 iterations) and named routing caps (ec3391d); repair routed clean in 17 iterations; last step again with twins beside the leaf and slow data pins from 1.2 ns (4a34c00) after a first sign-off failed crossings clocks and electrical; ECO 59 minutes; SIGNOFF PASS 32 checks (recorded); hold +0.027 ns at ff; port skew 0.435/0.875 ns; own checks pass but four-state on the final netlists (scan_out[4:6] unknown in functional mode)
 034,lag_partition,probe detailed routing,-,-,-,-,0,-,60fac35,probe of the last step on the routed partition: 60 diodes; taking off the wires that cross the new cells gave 589 violations at iteration 0 against 230 and the same four iterations (232 s against 200 s); reverted in fdd633e

@@ -13,16 +13,16 @@ lag_partition,timed_endpoints,11706
 lag_partition,wire_length_um,296766
 motril_acs,bench_products_per_cycle,1024
 motril_acs,bench_readout_cycles,623
-motril_acs,cell_area_um2,443569
+motril_acs,cell_area_um2,440704
 motril_acs,core_area_um2,5.28383e+06
 motril_acs,die_area_um2,5.33224e+06
-motril_acs,excepted_endpoints,2324
-motril_acs,exceptions,18
-motril_acs,hold_slack_ns,0.003903
+motril_acs,excepted_endpoints,2348
+motril_acs,exceptions,20
+motril_acs,hold_slack_ns,0.026565
 motril_acs,max_delays_ns,12.5
 motril_acs,period_ns,12.5
-motril_acs,power_mw,220.105
-motril_acs,setup_slack_ns,0.253619
-motril_acs,synth_cells,42479
-motril_acs,timed_endpoints,46358
-motril_acs,wire_length_um,3.15527e+06
+motril_acs,power_mw,219.781
+motril_acs,setup_slack_ns,0.13925
+motril_acs,synth_cells,42489
+motril_acs,timed_endpoints,46385
+motril_acs,wire_length_um,3.10571e+06
