@@ -149,7 +149,7 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - Clocks on met3 to met5 with default rules. With met2 open, global routing left 54 overflow
        (run 021). With 21 trunks, those to the groups south of the SRAM rows run down the mux's
        column gap first (run 024, no overflow).
-     - Sign-off's clocks check on the ECO layout: on run 025 clock-pin slew at tt passes; port skew misses (clk_corr 0.65 ns, test modes 1.77 ns). On run 026 (clocks check only) the test modes pass (1.36 ns), clk_corr misses by 0.034 ns, and 29 clock pins are over 150 ps at tt. Run 027 (the ECO's last step): clock-pin slew at tt met (133 ps), but a late clock-pin buffer fed from a trunk net put three capture registers 2.16 ns before the clk_corr mean. Run 031 (the step's mended late-buffer rule, commit 05859c2): clock-pin slew at tt 137.9 ps, port skew 0.415 ns (clk_corr) and 1.411 ns (test modes) at ss; the clocks check passes with the release bars. Closed on run 031's dev build; a clean build of the present commit has not yet been signed off (README).
+     - Sign-off's clocks check on the ECO layout: on run 025 clock-pin slew at tt passes; port skew misses (clk_corr 0.65 ns, test modes 1.77 ns). On run 026 (clocks check only) the test modes pass (1.36 ns), clk_corr misses by 0.034 ns, and 29 clock pins are over 150 ps at tt. Run 027 (the ECO's last step): clock-pin slew at tt met (133 ps), but a late clock-pin buffer fed from a trunk net put three capture registers 2.16 ns before the clk_corr mean. Run 031 (the step's mended late-buffer rule, commit 05859c2): clock-pin slew at tt 137.9 ps, port skew 0.415 ns (clk_corr) and 1.411 ns (test modes) at ss; the clocks check passes with the release bars. Closed on run 031's dev build; a clean build of the present commit has not yet been signed off (README). Run 033 (the present RTL, commit 546f93c): clock-pin slew at tt 137.9 ps, port skew 0.435 ns (clk_corr) and 0.875 ns (test modes) at ss.
    * - C-3
      - Port registers 0.71 ns from their mean in clk_corr (limit 0.5), 2.2 ns in clk_reg and 2.0 ns
        in the test modes (limit 1.5), and 151 clock pins over 150 ps at tt.
@@ -159,7 +159,7 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
        most 12 within 150 um (run 025; by count alone, run 024 put 1.47 ns of slew on a port
        register). Run 026's ECO moves the read-data and holding registers under their pins and
        hangs slow clock pins on the nearest leaf of their own clock within 200 um.
-     - Sign-off's clocks check on the ECO layout: run 025 passes clock-pin slew at tt and misses port skew (clk_corr 0.65 ns at the scan lockup latch, test modes 1.77 ns at ``reg_rdata``). Run 026: test modes 1.36 ns (met), clk_corr 0.534 ns at ``u_capture/word_state[0]``, 29 pins over 150 ps at tt. Run 027: clock-pin slew at tt met (133 ps); port skew 2.16 ns (clk_corr) and 2.18 ns (test modes) at ``u_capture/word_state[1]`` and ``word_frame``, which the ECO's last step fed from a trunk net. Run 031, with the rule mended (commit c906a56, routed by 05859c2): clk_corr 0.415 ns at ss (0 of 201 port registers over), clk_reg 0.527 ns, test modes 1.411 ns, clock-pin slew at tt 137.9 ps. Closed on run 031's dev build; a clean build of the present commit has not yet been signed off (README).
+     - Sign-off's clocks check on the ECO layout: run 025 passes clock-pin slew at tt and misses port skew (clk_corr 0.65 ns at the scan lockup latch, test modes 1.77 ns at ``reg_rdata``). Run 026: test modes 1.36 ns (met), clk_corr 0.534 ns at ``u_capture/word_state[0]``, 29 pins over 150 ps at tt. Run 027: clock-pin slew at tt met (133 ps); port skew 2.16 ns (clk_corr) and 2.18 ns (test modes) at ``u_capture/word_state[1]`` and ``word_frame``, which the ECO's last step fed from a trunk net. Run 031, with the rule mended (commit c906a56, routed by 05859c2): clk_corr 0.415 ns at ss (0 of 201 port registers over), clk_reg 0.527 ns, test modes 1.411 ns, clock-pin slew at tt 137.9 ps. Closed on run 031's dev build; a clean build of the present commit has not yet been signed off (README). Run 033: clk_corr 0.435 ns at ss, clock-pin slew at tt 137.9 ps, 0 of 5,461 pins over.
    * - C-4
      - The clk_reg tree's gated branch stood 2 ns behind its free registers, and three delay
        buffers after its mux moved the whole tree.
@@ -167,7 +167,7 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - The clk_reg tree is balanced as C-1, with its free registers as a group. In the test modes
        delay goes on the earlier mux's scan input only: the ECO measured the clk_reg tree 2.06 ns
        early on extracted wires and added three stages (-0.16 ns after).
-     - Sign-off's port skew in shift and capture mode: 1.36 ns on run 026, with the read-data and holding registers under their pins (1.77 ns on run 025, 2.58 ns on run 023; limit 1.5). Closed by the clocks check of run 026; the full sign-off of run 026 has not run. Run 027: 2.18 ns at ``u_capture/word_frame``, clocked early by the ECO's last step (C-3). Run 031: 1.411 ns at ss. Closed on run 031's dev build.
+     - Sign-off's port skew in shift and capture mode: 1.36 ns on run 026, with the read-data and holding registers under their pins (1.77 ns on run 025, 2.58 ns on run 023; limit 1.5). Closed by the clocks check of run 026; the full sign-off of run 026 has not run. Run 027: 2.18 ns at ``u_capture/word_frame``, clocked early by the ECO's last step (C-3). Run 031: 1.411 ns at ss. Closed on run 031's dev build. Run 033: 0.875 ns (shift) and 0.788 ns (capture) at ss.
    * - T-1
      - In shift mode ``scan_en`` reached the capture's falling-edge flops 7.11 ns late through a
        chain of repair buffers from the north edge.
@@ -181,7 +181,7 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - high
      - One layout constraint set times the functional clocks and ``clk_scan`` together, from the
        tree step on and in the ECO. Every inserted buffer is connected by ``global_connect``.
-     - Sign-off's hold in every mode and its grid check: hold met in every mode at ss, tt and ff on run 025. Grid check passed. Run 026: met (+0.005 ns at ff). Run 027: -1.63 ns at ss and -0.70 ns at ff in every mode from ``u_capture/word_state[1]``, which the ECO's last step clocked 2.16 ns early (C-3). Run 031: met in every mode, +0.216 ns at ss and +0.004 ns at ff (into ``u_sram_b3``'s read address, through its typical-only view); grid check passed. Closed on run 031's dev build.
+     - Sign-off's hold in every mode and its grid check: hold met in every mode at ss, tt and ff on run 025. Grid check passed. Run 026: met (+0.005 ns at ff). Run 027: -1.63 ns at ss and -0.70 ns at ff in every mode from ``u_capture/word_state[1]``, which the ECO's last step clocked 2.16 ns early (C-3). Run 031: met in every mode, +0.216 ns at ss and +0.004 ns at ff (into ``u_sram_b3``'s read address, through its typical-only view); grid check passed. Closed on run 031's dev build. Run 033: met in every mode, +0.289 ns at ss and +0.027 ns at ff (into ``u_sram_b1``'s write data); grid check passed.
    * - T-3
      - Recovery from ``corr_rst_n`` to the capture registers missed by 0.24 ns in capture mode.
      - medium
@@ -210,13 +210,13 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - Flat timing failed in shift and capture mode.
      - high
      - C-1 to T-3.
-     - ``make flat-timing`` on the ECO layout: on run 025 setup, hold and recovery are met in every mode at ss and ff and the SRAM catch is 0.413 ns; the partition clock pins stand 0.188 ns apart at ff (limit 0.1). On run 026 the pins stand 0.048 ns apart at ff and func and capture are met, but shift setup at ss misses by 0.302 ns at ``scan_en``, whose budget follows the flat mean clock arrival. On run 027 shift and capture setup are met at ss (+0.275 ns) with a ``scan_en`` chain of its own to the falling-edge flops, but hold misses by 1.630 ns at ss and 0.703 ns at ff, func setup by 0.155 ns at ss, and the partition pins stand 0.144 ns apart at ff (``u_part3/clk`` 0.10 ns earlier, after its trunk net was routed again with a shorter route); the timing misses come from the capture registers that the ECO's last step clocked early. On run 031 setup, recovery and hold are met in func, shift and capture at ss and ff (hold +0.216 ns at ss, +0.004 ns at ff; recovery +0.232 ns at ss in shift and capture), the partition pins stand 0.045 ns apart at ff, and the SRAM catch is -0.099 ns at ss (``runs/031-flat-reports.txt``). Closed on run 031's dev build.
+     - ``make flat-timing`` on the ECO layout: on run 025 setup, hold and recovery are met in every mode at ss and ff and the SRAM catch is 0.413 ns; the partition clock pins stand 0.188 ns apart at ff (limit 0.1). On run 026 the pins stand 0.048 ns apart at ff and func and capture are met, but shift setup at ss misses by 0.302 ns at ``scan_en``, whose budget follows the flat mean clock arrival. On run 027 shift and capture setup are met at ss (+0.275 ns) with a ``scan_en`` chain of its own to the falling-edge flops, but hold misses by 1.630 ns at ss and 0.703 ns at ff, func setup by 0.155 ns at ss, and the partition pins stand 0.144 ns apart at ff (``u_part3/clk`` 0.10 ns earlier, after its trunk net was routed again with a shorter route); the timing misses come from the capture registers that the ECO's last step clocked early. On run 031 setup, recovery and hold are met in func, shift and capture at ss and ff (hold +0.216 ns at ss, +0.004 ns at ff; recovery +0.232 ns at ss in shift and capture), the partition pins stand 0.045 ns apart at ff, and the SRAM catch is -0.099 ns at ss (``runs/031-flat-reports.txt``). Closed on run 031's dev build. On run 033 setup, hold and recovery are met in every mode at ss and ff, the partition clock pins stand 0.023 ns apart at ff and insertion is 5.737 ns at ss.
    * - F-2
      - The last violations were fixed by rerunning the flow.
      - medium
      - ``make top-eco``: repair from extracted wires, incremental routing of the touched nets, the
        flow's final report and GDS. Sign-off holds it to the flow's layout with its frozen check.
-     - Runs 022 to 027 and their sign-off; the frozen check reports no change of ports, logic, pins or outline (runs 026 and 027 too). No antenna violation was left on runs 024 and 025; run 026 left 3 nets and run 027, whose last ECO step checks again after each of its routings, 1 net. Runs 029 and 030 (the mended late-buffer rule; in 030 the repair step leaves its antennas to the last step) were stopped at a session's end. Run 031 (the last step on run 026's repaired top, with routing in capped calls): 0 antenna nets, frozen 0 changes, and the top's sign-off passes with the release bars. Closed on run 031's dev build; run 032, the committed path through the repair step without antenna rounds, was stopped with no result, and run 033 (the present RTL) had not reached its last step when this row was written.
+     - Runs 022 to 027 and their sign-off; the frozen check reports no change of ports, logic, pins or outline (runs 026 and 027 too). No antenna violation was left on runs 024 and 025; run 026 left 3 nets and run 027, whose last ECO step checks again after each of its routings, 1 net. Runs 029 and 030 (the mended late-buffer rule; in 030 the repair step leaves its antennas to the last step) were stopped at a session's end. Run 031 (the last step on run 026's repaired top, with routing in capped calls): 0 antenna nets, frozen 0 changes, and the top's sign-off passes with the release bars. Closed on run 031's dev build; run 032, the committed path through the repair step without antenna rounds, was stopped with no result, and run 033 (the present RTL) had not reached its last step when this row was written. Run 033 (the present RTL from an empty build folder, the ECO of commit 4a34c00): 0 antenna nets, frozen 0 changes, and the top's sign-off passes with the release bars.
    * - M-1
      - The mutant ``u_part1.unloading`` never reset survived the top's bench.
      - low
