@@ -287,3 +287,22 @@ Run 033 is a dev build: its steps were started by hand, the structure step's dat
 the probe (the same code as commit 99109dc), and its first last step and sign-off ran at commit
 ec3391d before the mends of commits 4a34c00 and 546f93c. No release build of commit 546f93c has
 been made.
+
+Four-state probe
+----------------
+
+A copy of the four-state bench outside the tree (``CYCLES`` 9,000, and counts of the readout
+words, of those with an unknown bit, and of the last sample at which each ``scan_out`` bit was
+unknown), run by ``scripts/four_state_sim.py`` on the same final netlists (648 s) and on the RTL
+(58 s)::
+
+    netlists: PROBE readout words 2080, unknown 0, first at sample 2254
+              PROBE scan_out[0] to [3] last unknown at samples 77, 72, 77, 77; [7] at 52
+              PROBE scan_out[4], [5], [6] last unknown at sample 9000
+              FOUR STATE 9000 samples ..., 24852 errors
+    RTL:      PROBE readout words 2080, unknown 0, first at sample 2254
+              FOUR STATE 9000 samples ..., 0 errors
+
+So the readout stream is known on the netlists from its first word, at the RTL's cycle, and the
+three chain ends stay unknown after banks have been corrected. Why was not traced. The probe's
+bench is not committed, and no committed check covers ``ro_data``.

@@ -83,11 +83,14 @@ Still open:
   and `reg_ack` are known in every sample and both register transfers complete, but the bench
   also judges each `scan_out` bit in functional mode from its 200th sample on, and
   `scan_out[4]` to `[6]` stay unknown to the end (1,200 errors over 600 cycles). Scan stitching
-  ends chains 4 to 6 on the correction unit's `slope_partial` registers, which have no reset and
-  are loaded only when a bank is corrected, later than the run's 600 cycles. The check stays as it
-  is, as a listed miss; a run long enough to correct a bank before it judges `scan_out` has not
-  been written. The requirements ask that no control output be unknown after reset; the interface
-  specification (Test) describes `scan_out` only as the chains' outputs in the test modes.
+  ends chains 4 to 6 on the correction unit's `slope_partial` registers, which have no reset. The
+  check stays as it is, as a listed miss. A probe with an uncommitted copy of the bench, run for
+  9,000 cycles on the same netlists (run 033's record), read all 2,080 readout words known, the
+  first at sample 2,254 as on the RTL, while `scan_out[4]` to `[6]` were still unknown at its last
+  sample; why those registers stay unknown after banks have been corrected was not traced. No
+  committed check covers `ro_data` or a longer run yet. The requirements ask that no control
+  output be unknown after reset; the interface specification (Test) describes `scan_out` only as
+  the chains' outputs in the test modes.
 - Release: no release build (`make release` from a clean checkout) of the present commit has
   been made; run 033 is a dev build whose steps were started by hand, with the probe's structure
   step copied in (its record says how). Run 033's ECO took 59 minutes, so a release build may now
