@@ -304,5 +304,13 @@ unknown), run by ``scripts/four_state_sim.py`` on the same final netlists (648 s
               FOUR STATE 9000 samples ..., 0 errors
 
 So the readout stream is known on the netlists from its first word, at the RTL's cycle, and the
-three chain ends stay unknown after banks have been corrected. Why was not traced. The probe's
-bench is not committed, and no committed check covers ``ro_data``.
+three chain ends stay unknown after banks have been corrected. A third run on the RTL printed the
+correction lanes' registers at the end::
+
+    PROBE rtl slope_partial even xxxxxxxxxxxxxxxxxxxxx0000000xxxxxxxxxxxxxxxxxxxxxxxxxx odd xxxx...
+    PROBE rtl slope xxxxxxxxxxxxxxxx fraction xxxxxxxxxx
+
+``slope_partial`` loads every cycle (``acs_correction_lane.sv``, slope rows) from ``slope`` and
+``fraction``, which the table lookup gives unknown while the unit is idle; the RTL run shows no
+error only because its ``scan_out`` is tied low. The probe's bench is not committed, and no
+committed check covers ``ro_data``.

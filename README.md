@@ -87,7 +87,9 @@ Still open:
   check stays as it is, as a listed miss. A probe with an uncommitted copy of the bench, run for
   9,000 cycles on the same netlists (run 033's record), read all 2,080 readout words known, the
   first at sample 2,254 as on the RTL, while `scan_out[4]` to `[6]` were still unknown at its last
-  sample; why those registers stay unknown after banks have been corrected was not traced. No
+  sample. The same probe on the RTL, which ties `scan_out` low, shows `slope_partial`, `slope` and
+  `fraction` of both correction lanes unknown at its end as well: those pipeline registers load
+  every cycle from the table lookup and hold unknown values while the unit is idle. No
   committed check covers `ro_data` or a longer run yet. The requirements ask that no control
   output be unknown after reset; the interface specification (Test) describes `scan_out` only as
   the chains' outputs in the test modes.
