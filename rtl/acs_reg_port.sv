@@ -26,6 +26,7 @@ module acs_reg_port (
   logic       ack_sync;
   logic       corr_ready;                          // clk_corr domain out of reset, as seen in clk_reg
   logic       accept;
+  logic       ack_seen;
   logic       ack_rise;
   logic       finish;
 
@@ -48,7 +49,12 @@ module acs_reg_port (
 
   // A new request waits until the last one has finished and its acknowledge has been seen low.
   assign accept = rst_n && reg_req && !request_q && !ack_q && !ack_sync;
-  assign ack_rise = corr_ready && request_q && !released_q[0] && ack_sync && !ack_q;
+
+  // corr_ready falls at a moment unrelated to clk, so at any edge it may reach one register only:
+  // ack_q through ack_rise, or request_q through finish, which are never true together
+  // (released_q[0] is low in one and high in the other). The read data and released_q do without it.
+  assign ack_seen = request_q && !released_q[0] && ack_sync && !ack_q;
+  assign ack_rise = corr_ready && ack_seen;
 
   // The request stays up after reg_req falls, until an acknowledge is seen that the clk_corr side
   // gave after that. An earlier one may come from a clk_corr side that has been reset since, and
@@ -67,10 +73,10 @@ module acs_reg_port (
         request_q <= 1'b0;
       end
 
-      if (finish) begin
+      if (!request_q) begin
         released_q <= '0;
       end else begin
-        released_q[0] <= released_q[0] || (request_q && !reg_req);
+        released_q[0] <= released_q[0] || !reg_req;
         released_q[1] <= released_q[0];
       end
 
@@ -101,13 +107,15 @@ module acs_reg_port (
   end
 
   // READ DATA
-  // The gate is held open in reset, so the reset is also taken on a clock edge. A reset that is
-  // low from the start never falls, and a flop behind a closed gate would keep its start value.
+  // Loaded on every acknowledge seen while the port waits, also one that ack_rise then refuses in a
+  // clk_corr reset; reg_rdata counts only while reg_ack is high. The gate is held open in reset, so
+  // the reset is also taken on a clock edge. A reset that is low from the start never falls, and a
+  // flop behind a closed gate would keep its start value.
   logic rdata_clk;
 
   acs_clock_gate u_rdata_gate (
     .clk         (clk),
-    .enable      (ack_rise || !rst_n),
+    .enable      (ack_seen || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
