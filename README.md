@@ -24,7 +24,7 @@ release build of the present commit has been made.
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | Throughput (bench workload) | at least 1,024 products per cycle | 1,024 | bench `test=workload` | 6e27eb9 |
-| Readout of a bank, ready high | at most 1,200 cycles | 623 | bench `test=workload` | 6e27eb9 |
+| Readout of a bank, ready high | at most 1,200 cycles from the boundary that ends the bank's last frame | 661 at most (bench runs `states`, `nostate` and `vvtable`; 623 in `workload`), counted from the cycle in which the stimulus gives the digitizer model that boundary's frame bit | sign-off bench, every run with `ro_ready` high through a readout | 1d63e75 |
 | Bench runs on the RTL, top | all pass | 16 of 16 items (11 runs) | sign-off bench | 662b37a |
 | Mutants, top (all, control) | 85%, 70% | 29 of 30, 19 of 20 | sign-off mutants | 662b37a |
 | Mutants, partition, its own bench (all, control) | 85%, 70% | 30 of 30, 20 of 20 | release run | 3dfaf78 |
