@@ -84,7 +84,7 @@ scheme = "reset"
 from = ["corr_rst_n"]
 to = ["u_reg_port.u_corr_reset_sync.meta_q", "u_reg_port.u_corr_reset_sync.sync_q"]
 modes = ["func"]
-reason = "asserted asynchronously, released through the register port's own clk_reg synchronizer, which holds off its acknowledge while the clk_corr domain is in reset"
+reason = "asserted asynchronously, released through the register port's own clk_reg synchronizer, which holds off its acknowledge while the clk_corr domain is in reset. At any edge its output reaches one register only (ack_q as an acknowledge is taken, request_q as a transfer ends)"
 
 [[crossing]]
 scheme = "reset"
