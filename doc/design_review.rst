@@ -70,7 +70,10 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - Holding registers are on neither reset and load only under the handshake. The interface
        specification states the outcome of a transfer at each reset.
      - Bench runs ``resets_alone`` and ``resets_min`` (each reset at its minimum length, alone
-       and together, asserted in each cycle of a transfer).
+       and together, asserted in each cycle of a transfer) and ``resets_transfer`` (a ``clk_corr``
+       reset at each ``reg_clk`` phase of a CONTROL read or write). The register port's unit bench
+       (``tests/test_reg_port.py``) drops ``corr_rst_n`` just before and just after each ``reg_clk``
+       edge of a transfer and lets the port's registers take every mix of the two outcomes.
    * - R8
      - The slow digitizer view used +3.5 ns for both bounds, so the ss hold check of the
        capture was optimistic.

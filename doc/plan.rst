@@ -69,7 +69,9 @@ Correction unit
 Register port
    A four-phase handshake from ``clk_reg`` into ``clk_corr`` through two-stage synchronizers, with
    held-stable address, data and read-data registers that are on neither reset. The ``clk_reg``
-   side takes no acknowledge while the ``clk_corr`` domain is in reset.
+   side takes no acknowledge while the ``clk_corr`` domain is in reset. Its synchronizer of
+   ``corr_rst_n`` reaches one register at any edge (the acknowledge or the request), since a reset
+   falling inside an edge's setup window may be taken differently by each register it reaches.
 
 Capture bus
    ``cap_in`` to ``cap_out`` through exactly two register stages, at a third and at two thirds of
