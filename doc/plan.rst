@@ -469,15 +469,24 @@ in run 026:
   whose paths leave no room is left and listed: ``access_rdata[4]`` (0.51 ns behind by the step's
   measure, setup 0.22 ns at ss). Run 031 signed off with the rule: ``word_state[0]`` at +0.242 ns,
   ``word_state[1]`` and ``word_frame`` at +0.261 ns, the synchronizers at +0.163 ns, and clk_corr port
-  skew 0.415 ns at ss.
+  skew 0.415 ns at ss. A leaf that would feed such a buffer over 150 um away feeds it through a
+  clkbuf_16 beside the leaf's driver, on the driver's own input net, so the leaf keeps its load.
+  (In run 035 three buffers 600 to 820 um from ``clknet_2_2_0`` of the read-data clock took its
+  13 registers from under 120 ps to 268 ps at tt, which the step, reading the parasitics from
+  before its edits, could not see.)
 * A leaf with a register clock pin over 135 ps of slew at tt: a smaller clock buffer becomes a
   clkbuf_16, and a clkbuf_16 gets a twin on its own input net. The twin stands beside the leaf and
-  takes the loads over 150 um from it, or, where there are none, the farther half of the loads,
-  by them. (A twin by the farther half took a clock-pin buffer 500 um away with registers by the
-  leaf, and those registers stood at up to 152 ps at sign-off, run 033.)
+  takes the buffers over 150 um from it, or else all loads over 150 um, or, where there are none,
+  the farther half of the loads, by them. (A twin by the farther half took a clock-pin buffer
+  500 um away with registers by the leaf, and those registers stood at up to 152 ps at sign-off,
+  run 033. In run 035 a twin that took three buffers up to 1 mm apart and a register left that
+  register at 214 ps.)
 * A data pin over 1.2 ns of slew at ss gets a chain of buf_8 repeaters of its own, 500 um apart,
-  from its net's driver. (At 1.35 ns a scan enable read 1.32 ns in the step and 1.63 ns at
-  sign-off, once the antenna rounds had given its net a diode and routed it again, run 033.)
+  from its net's driver, and slow pins of one net that lie over 300 um apart get a chain each.
+  (At 1.35 ns a scan enable read 1.32 ns in the step and 1.63 ns at sign-off, once the antenna
+  rounds had given its net a diode and routed it again, run 033. In run 035 one chain for 21 pins
+  from the capture bus to the north edge ended by the capture bus, and the scan enable of
+  ``reg_rdata[8]``, 2.6 mm from it, read 1.76 ns at sign-off.)
 * The falling-edge scan flops of the digitizer capture, which have half a scan clock period for
   ``scan_en``, take it from the port's input buffer through a chain of buf_16 beside the tree's
   own stages on their path, leaving out the tree's 1 mm detour.
@@ -490,7 +499,8 @@ in run 026:
   its ratio after a diode gets the buffer halfway (added after run 027, where the scan data input
   of ``reg_rdata[7]`` kept its violation through three rounds of diodes; in run 031 it took
   ``reg_rdata[31]``'s data input, after which no violation was left). Since run 030 the first
-  routing also takes the repair step's leftovers (108 in run 030).
+  routing also takes the repair step's leftovers (108 in run 030). There are up to six rounds
+  (four until run 035, whose rounds left 33, 17, 4 and then 1 violation).
 * Detailed routing runs in calls, the first of at most 34 iterations and later ones of at most 12,
   up to four while the DRC report lists violations; between calls the wires of the nets at each
   violation (named in the report, or on a cell within 1 um of its box) are taken off and routed

@@ -163,6 +163,33 @@ proc eco_fix_landing {registers clock wire_mm mean} {
     }
     expr {$latest + 0.2 * $wire_mm - $mean}
 }
+# A leaf that feeds a buffer over 150 um away takes its wire as load, and its own registers slow
+# down: clknet_2_2_0 of the read-data clock reached 268 ps at tt with three buffers 600 to 820 um
+# away, against 120 ps or less before (run 035). Such a buffer is fed by a clkbuf_16 beside the
+# leaf's driver on the driver's own input net, which leaves the leaf as it was. Not where that net
+# reaches a partition's clock pin.
+set taps [dict create]
+proc eco_fix_tap {net input distance} {
+    upvar #0 taps taps rewired rewired
+    if {$distance <= 0.150} return
+    set driver [balance_driver $net]
+    set leaf 0
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![balance_is_buffer [[$load getInst] getMaster]]} { set leaf 1 }
+    }
+    if {!$leaf} return
+    set above [[[$driver getInst] findITerm A] getNet]
+    if {$above eq "NULL" || [eco_fix_feeds_block $above]} return
+    insert_buffer -net [$net getName] -load_pins [list [balance_pin_name $input]] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+        -location [eco_fix_um [eco_fix_outside {*}[balance_location $driver]]] -buffer_name clock_tap -net_name clock_tap_net
+    set tap_net [$input getNet]
+    $tap_net setSigType CLOCK
+    set tap [[balance_driver $tap_net] getInst]
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $above
+    lappend rewired [$net getName] [$above getName]
+    dict incr taps [$net getName]
+}
 set raised 0
 set delays 0
 foreach inst [$block getInsts] {
@@ -244,6 +271,7 @@ foreach inst [$block getInsts] {
     $input disconnect
     $input connect $net
     incr raised
+    eco_fix_tap $net $input $distance
     set expected [eco_fix_landing $registers $clock $distance $mean]
     # Delay cells between the new feed and the buffer. Each goes in as a clkbuf_2 and takes, of
     # the cells below, the one that lands the registers nearest the target by the timer.
@@ -274,7 +302,7 @@ foreach inst [$block getInsts] {
     utl::info FLW 1035 [format "%s: %.3f ns behind the %s mean (%s; floor %+.3f), fed from %s (%.0f um) through %d delay cells, expected at %+.3f ns." \
         [$inst getName] $behind $clock $slacks $floor [$net getName] [expr {$distance * 1000.0}] $added $expected]
 }
-utl::info FLW 1036 "Late clock-pin buffers fed anew: $raised, with $delays delay cells."
+utl::info FLW 1036 "Late clock-pin buffers fed anew: $raised, with $delays delay cells; [dict size $taps] fed through a tap beside their leaf."
 
 # CLOCK SLEW AT TT
 # Leaves that took clock pins in the structure step drove them at up to 247 ps of slew at tt
@@ -321,11 +349,17 @@ dict for {name pins} $slow_leaves {
         continue
     }
     set location [balance_location $inst]
+    set far_buffers {}
     set far {}
     foreach iterm $loads {
-        if {[balance_distance [balance_location $iterm] $location] > 0.150} { lappend far $iterm }
+        if {[balance_distance [balance_location $iterm] $location] <= 0.150} continue
+        lappend far $iterm
+        if {[balance_is_buffer [[$iterm getInst] getMaster]]} { lappend far_buffers $iterm }
     }
-    if {[llength $far] && [llength $far] < [llength $loads]} {
+    if {[llength $far_buffers] && [llength $far_buffers] < [llength $loads]} {
+        set far $far_buffers
+        set twin_location $location
+    } elseif {[llength $far] && [llength $far] < [llength $loads]} {
         set twin_location $location
     } else {
         set far ""
@@ -349,6 +383,8 @@ dict for {name pins} $slow_leaves {
     $twin_input disconnect
     $twin_input connect $input_net
     lappend rewired $name [$input_net getName]
+    utl::info FLW 1076 [format "Clock net %s: a twin at (%.0f, %.0f) takes %d of its %d loads." $name \
+        {*}[lmap value $twin_location { expr {$value / 1000.0} }] [llength $far] [llength $loads]]
     incr twins
 }
 utl::info FLW 1040 "Slow leaves at tt: $upsized clock buffers made clkbuf_16, $twins given a twin."
@@ -380,7 +416,26 @@ proc eco_fix_chain {net pins cell step_um prefix} {
 # against 1.5 (run 026). Pins over 1.2 ns at ss get a chain of buf_8 repeaters of their own, 500 um
 # apart, from their net's driver. (At 1.35 ns the scan enable of reg_rdata[2] and [3] passed at
 # 1.32 ns, and sign-off read 1.63 ns there once the antenna rounds had given the net a diode and
-# routed it again: run 033.)
+# routed it again: run 033.) Slow pins of one net that lie over 300 um apart take chains of their
+# own: one chain for 21 pins from the capture bus to reg_rdata[8] ended by the capture bus, and
+# left reg_rdata[8]'s scan enable 2.6 mm from it at 1.76 ns (run 035).
+proc eco_fix_groups {pins span_um} {
+    set xs {}
+    set ys {}
+    foreach iterm $pins {
+        lassign [fanout_center [list $iterm]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $span_um * 1000.0} { return [list $pins] }
+    set groups {}
+    foreach half [fanout_split $pins [expr {[llength $pins] / 2}]] {
+        lappend groups {*}[eco_fix_groups $half $span_um]
+    }
+    return $groups
+}
 set slow_data [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
@@ -399,8 +454,12 @@ dict for {name pins} $slow_data {
         utl::warn FLW 1041 "Net $name has slow pins and no cell driving it."
         continue
     }
-    set buffers [eco_fix_chain $net $pins sky130_fd_sc_hd__buf_8 500.0 slow_pin_chain]
-    utl::info FLW 1042 "Net $name: [llength $pins] pins over 1.2 ns at ss take a chain of $buffers repeaters."
+    set groups [eco_fix_groups $pins 300.0]
+    set buffers 0
+    foreach group $groups {
+        incr buffers [eco_fix_chain $net $group sky130_fd_sc_hd__buf_8 500.0 slow_pin_chain]
+    }
+    utl::info FLW 1042 "Net $name: [llength $pins] pins over 1.2 ns at ss take [llength $groups] chains of $buffers repeaters."
     incr chained
 }
 utl::info FLW 1043 "Nets with slow data pins given chains: $chained."
@@ -719,11 +778,11 @@ if {$start_count} {
     utl::info FLW 1055 "Antennas before routing: $diodes diodes, $moved drivers moved, $splits buffers."
 }
 eco_fix_legalize_route $before $rewired $drc
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
     set left [check_antennas -report_file $report]
     utl::info FLW 1056 "Antenna violations after routing $round: $left"
     if {!$left} break
-    if {$round == 4} break
+    if {$round == 6} break
     set violating [eco_fix_antenna_report $report]
     if {![dict size $violating]} { utl::error FLW 1054 "eco_fix: $left antenna violations and none parsed" }
     set before_round [dict create]
