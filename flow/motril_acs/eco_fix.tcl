@@ -515,6 +515,58 @@ foreach point [lreverse $waypoints] {
 }
 utl::info FLW 1046 "scan_en: $falling_count falling-edge flops' pins on a chain of [llength $waypoints] buf_16 from [[lindex $path 0] getName]."
 
+# STALE DIODES
+# A diode that stands over 150 um from every gate of its net protects none of them, and its wire
+# loads the net and adds to its antenna. Gates leave such diodes behind when the structure step
+# moves them or this step feeds them from another net. In run 035 four flow diodes 220 to 310 um
+# from the two registers left on clknet_2_1_0 of the read-data clock held one of them at 245 ps at
+# tt, and ANTENNA_3153 stayed 1.2 mm from the only gate left on a capture clock leaf, whose met4
+# side area then broke the ratio through six rounds of diodes and halfway buffers at that gate.
+# Clock nets other than those that reach a partition's clock pin, the nets edited above and, in the
+# antenna rounds, every violating net lose such diodes.
+proc eco_fix_stale_diodes {net} {
+    if {[llength [$net getBTerms]]} { return 0 }
+    set gates {}
+    set diodes {}
+    foreach load [$net getITerms] {
+        if {[[$load getMTerm] getName] eq "DIODE"} {
+            lappend diodes $load
+        } elseif {[$load isInputSignal]} {
+            lappend gates [balance_location $load]
+        }
+    }
+    set stale 0
+    foreach diode $diodes {
+        set at [balance_location $diode]
+        set near 0
+        foreach gate $gates {
+            if {[balance_distance $gate $at] <= 0.150} { set near 1 }
+        }
+        if {$near} continue
+        odb::dbInst_destroy [$diode getInst]
+        incr stale
+    }
+    return $stale
+}
+set edited [dict create]
+foreach name $rewired { dict set edited $name 1 }
+set taken 0
+set cleared 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] eq "CLOCK"} {
+        if {[eco_fix_feeds_block $net]} continue
+    } elseif {![dict exists $edited $name]} {
+        continue
+    }
+    set stale [eco_fix_stale_diodes $net]
+    if {!$stale} continue
+    lappend rewired $name
+    incr taken $stale
+    incr cleared
+}
+utl::info FLW 1078 "Diodes over 150 um from every gate of their net taken off: $taken, on $cleared nets."
+
 # LONG NEW INPUTS
 # Each antenna round routes the whole block again (30 minutes or more in run 026). The input of
 # every new buffer, and of every clock-pin buffer fed from a new net, that stands over 300 um from
@@ -728,6 +780,8 @@ proc eco_fix_antennas {violating round} {
         set iterm [$block findITerm $pin_name]
         if {$iterm eq "NULL"} { utl::error FLW 1049 "eco_fix: no pin $pin_name from the antenna report" }
         set net [$iterm getNet]
+        set stale [eco_fix_stale_diodes $net]
+        if {$stale} { utl::info FLW 1077 "Antenna $pin_name: $stale diodes over 150 um from every gate of its net taken off." }
         set point [eco_fix_outside {*}[fanout_center [list $iterm]]]
         set again [expr {$pin_name in $::eco_fix_diode_pins}]
         if {$factor > 7.0 || $again || [[[$iterm getInst] getMaster] isBlock]} {
