@@ -404,40 +404,45 @@ had 0.603 ns at ss (six of 768 over the bound).
 Open limits
 -----------
 
-``signoff/pending`` is empty since commit 0dc54cf. The top's figures are from run 033 (the RTL
-with the register port's ``corr_rst_n`` synchronizer, built from an empty build folder, signed off
-at commit 546f93c); run 026 is the last release build. Against run 031, the layout of the RTL
-before that synchronizer:
+``signoff/pending`` holds one row, the four-state own check (1,200 errors, all on ``scan_out[4]``
+to ``[6]`` in functional mode). The top's figures are from run 035 (the RTL with both register
+port mends, built again from synthesis and signed off at commit bb80b52). The last release build
+is that of commit f3f0b8d, which failed at the top. Against run 033, the layout before the second
+register port mend:
 
 .. list-table::
    :header-rows: 1
 
    * - Key
-     - Run 033
+     - Run 035
      - Limit
    * - ``motril_acs:clocks``
-     - ``clk_corr`` port registers 0.435 ns from their mean at ss, test modes 0.875 ns, clock-pin
-       slew at tt 137.9 ps worst (run 031: 0.415 ns, 1.411 ns, 137.9 ps).
+     - ``clk_corr`` port registers 0.414 ns from their mean at ss, test modes 0.744 ns, clock-pin
+       slew at tt 132.3 ps worst (run 033: 0.435 ns, 0.875 ns, 137.9 ps).
      - 0.5 ns (``clk_corr``), 1.5 ns (others), 150 ps
    * - ``motril_acs:slack``
-     - Setup +0.139 ns at ss; hold +0.289 ns at ss and +0.027 ns at ff, into ``u_sram_b1``'s write
-       data through its typical-only view (run 031: +0.254 ns, +0.216 ns, +0.004 ns).
+     - Setup +0.484 ns at ss, recovery +0.317 ns at ss in the test modes; hold +0.386 ns at ss and
+       +0.061 ns at ff, into ``u_reg_access/access_rdata[19]`` (run 033: +0.139 ns, +0.483 ns,
+       +0.289 ns, +0.027 ns).
      - 0 ns
    * - ``motril_acs:antenna``
      - No net over its ratio.
      - the kit's ratios
    * - ``flat_timing``
-     - Met in every mode at ss and ff; partition clock pins 0.023 ns apart at ff; insertion
-       5.737 ns at ss (run 031: 0.045 ns, 5.594 ns).
+     - Met in every mode at ss and ff (recovery +0.037 ns at ss in the test modes); partition clock
+       pins 0.053 ns apart at ff; insertion 5.617 ns at ss (run 033: +0.198 ns, 0.023 ns, 5.737 ns).
      - 0 ns, 0.1 ns
+   * - ``four_state``
+     - FOUR STATE FAIL, 1,200 errors on ``scan_out[4]`` to ``[6]`` (run 033 the same).
+     - no unknown
 
 The register port's read-data and holding registers stand by their pins on the north edge from
-run 026 on (in run 033 fanned out over about 250 um of the edge, 25 to 60 um below it), so the
+run 026 on (from run 033 fanned out over about 250 um of the edge, 25 to 60 um below it), so the
 ``reg_rdata`` outputs leave their registers through one output buffer near the pin (in run 025
 ``reg_rdata[4]`` crossed 1.7 mm to its pin).
 
 Setup, hold and recovery are met in all three modes at ss, tt and ff in run 025, by sign-off and
-by flat timing, in run 026 by sign-off, and in runs 031 and 033 by both, so the port budgets of
+by flat timing, in run 026 by sign-off, and in runs 031, 033 and 035 by both, so the port budgets of
 every mode hold there. Run 027 missed hold and one setup path inside the block, not at its ports. The output slew at the ``reg_rdata`` ports
 is the one electrical figure an integrator sees at the pins.
 
@@ -448,6 +453,6 @@ These notes take the partition's figures from run 017 and the release run, and t
 025: its sign-off report and the flat timing, insertion and scan shift reports that
 ``make own-checks`` wrote for it. The hand-off views listed in the release notes were written by
 ``make handoff`` in the release run (commit 3dfaf78, the layout of run 024). The open-limits
-table above takes run 033's sign-off and own checks. Run 033 signed off the top as a dev build;
+table above takes run 035's sign-off and own checks. Run 035 signed off the top as a dev build;
 no hand-off views were written from it, and the port budgets and figures in the body of these
 notes were not read again on it.

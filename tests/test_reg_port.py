@@ -1,9 +1,10 @@
-import functools
 import os
 import re
 import shutil
 import subprocess
 from pathlib import Path
+
+from test_own_checks import needs
 
 ROOT = Path(__file__).resolve().parent.parent
 CELLS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
@@ -12,18 +13,6 @@ SUPPORT = ["acs_sync.sv", "acs_reset_sync.sv", "acs_clock_gate.sv", "acs_reg_acc
 
 # The register port before corr_ready was kept to one clk_reg register per edge
 UNMENDED = ROOT / "tests/reg_port/unmended.patch"
-
-
-def needs(*tools):
-    # A missing tool fails the test, since a check that cannot run is no pass.
-    def wrap(test):
-        @functools.wraps(test)
-        def checked(*args, **kwargs):
-            missing = [tool for tool in tools if shutil.which(tool) is None]
-            assert not missing, f"{', '.join(missing)} not installed"
-            return test(*args, **kwargs)
-        return checked
-    return wrap
 
 
 def run_bench(port, out):

@@ -8,18 +8,23 @@ normalizes every finished bank by its zero lag, applies a host-loaded Van Vleck 
 Q1.15 coefficients to the host interface. A four-phase register port on its own clock, a
 level-occupancy counter and a two-stage capture bus complete the block.
 
-![Top level after its ECO, run 033: SRAM banks in the two upper rows with the integrators between them, the four partitions in the lower row, the correction unit and register file in the east band, the digitizer at mid-south, and the clock trunks from the mux drawn as thin lines](runs/033-top-eco.png)
+![Top level after its ECO, run 035: SRAM banks in the two upper rows with the integrators between them, the four partitions in the lower row, the correction unit and register file in the east band, the digitizer at mid-south, and the clock trunks from the mux drawn as thin lines](runs/035-top-eco.png)
 
-Both levels sign off with the release bars at commit 546f93c, from one dev build (run 033, both
-levels from an empty build folder): the partition with SIGNOFF PASS, 29 checks, and the top with
-SIGNOFF PASS, 33 checks (faults not applicable), after a whole top run with `--record` (32
-passed) wrote its figures to `runs/signoff.csv`. Run 033 carries the register port mend (commit
-851892c: no acknowledge while the `clk_corr` domain is in reset), the test-mode SDCs that no
-longer hold the digitizer's outputs at 0 (commit 2742721) and the ECO of commits 99109dc to
-4a34c00. The project's own checks on the final netlists pass except the four-state simulation,
-which is listed below. The figures of the table are those of run 033 unless a row names another
-run. Release 1.0 is commit 3dfaf78, whose top ends in FAIL (see below and `doc/release.rst`); no
-release build of the present commit has been made.
+Both levels sign off with the release bars. The top passes at commit bb80b52 from one dev build
+(run 035: the top from synthesis, the partition's layout from run 033): SIGNOFF PASS, 33 checks
+(faults not applicable), and a whole run with `--record` (32 passed) wrote its figures to
+`runs/signoff.csv`. Run 035 carries the register port mends (commit 851892c: no acknowledge while
+the `clk_corr` domain is in reset; commit 1d63e75: that domain's reset reaches one `clk_reg`
+register at any edge), the test-mode SDCs that no longer hold the digitizer's outputs at 0
+(commit 2742721) and the ECO of commits 99109dc to bb80b52. The partition's sources have not
+changed since release 1.0, and its layout of run 033 passes with the release bars again at
+commit bb80b52 (29 checks).
+The project's own checks on the final netlists pass except the four-state simulation, which is
+listed in `signoff/pending` and below. The figures of the table are those of run 035 unless a row
+names another run. Release 1.0 is commit 3dfaf78, whose top ends in FAIL (see below and
+`doc/release.rst`). A release build of commit f3f0b8d, with the last step as it stood before run
+035's mends, also fails at the top (`runs/release-f3f0b8d.txt`); none of the present commit has
+been made.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -29,58 +34,54 @@ release build of the present commit has been made.
 | Mutants, top (all, control) | 85%, 70% | 29 of 30, 19 of 20 | sign-off mutants | 662b37a |
 | Mutants, partition, its own bench (all, control) | 85%, 70% | 30 of 30, 20 of 20 | release run | 3dfaf78 |
 | Coverage, lines and branches, top | 90% | 100%, 99.6% | sign-off coverage | 662b37a |
-| `lag_partition` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the release bars | runs/033 (partition) | 546f93c |
+| `lag_partition` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the release bars | runs/033 (partition), signed off again at bb80b52 | bb80b52 |
 | `lag_partition` setup and hold, ss and ff, extracted | 0 ns | +0.109 ns, +0.087 ns | runs/033 (partition) | 546f93c |
 | `lag_partition` die area | at most 280,000 um2 | 277,910 um2 | runs/033 (partition) | 546f93c |
 | `lag_partition` static IR drop | 1% | 0.008% | runs/017 | 83053a4 |
-| `motril_acs` sign-off, three modes, after the ECO | SIGNOFF PASS | SIGNOFF PASS with the release bars, 33 checks passed (faults not applicable) | runs/033 | 546f93c |
-| `motril_acs` setup, ss / tt / ff, every mode | 0 ns | +0.139 ns at ss (func, `u_corr_reset_sync` to the enable of the clock gate of register-file entry 28); shift +1.738 ns and capture +2.088 ns at ss | runs/033 | 546f93c |
-| `motril_acs` hold, ss / tt / ff, every mode | 0 ns | +0.289 / +0.078 / +0.027 ns, into `u_sram_b1`'s write data (typical-only SRAM view with its derate) | runs/033 | 546f93c |
-| Antenna, after the ECO | no net over | 0 nets | runs/033 | 546f93c |
-| Recovery, capture mode, `corr_rst_n` to the capture registers | 0 ns | +0.483 ns at ss | runs/033 | 546f93c |
-| Port skew, clk_corr / test modes, ss | 0.5 ns / 1.5 ns | 0.435 ns / 0.875 ns | runs/033 | 546f93c |
-| Clock-pin slew at tt | 150 ps | 137.9 ps worst, 0 of 5,461 pins over | runs/033 | 546f93c |
-| Slew and capacitance at ss | 1.5 ns, Liberty | met (electrical 28 of 28) | runs/033 | 546f93c |
-| Insertion delay from `clk_out` (flat) | 6.0 ns | 5.737 ns at ss, 2.103 ns at ff | runs/033 | 546f93c |
-| Partition clock pins, flat, ff | within 0.1 ns | 0.023 ns | runs/033 | 546f93c |
-| Flat timing, every mode, ss and ff | 0 ns | met: setup +0.139 ns (func, ss), recovery +0.198 ns (shift and capture, ss), hold +0.289 ns at ss and +0.027 ns at ff in every mode | runs/033 | 546f93c |
-| SRAM read catch, flat | within 0.5 ns of the SRAM | -0.110 ns at ss, -0.043 ns at ff (the latest catch register is clocked before its SRAM) | runs/033 | 546f93c |
-| Capture bus stages, final netlist | exactly 2 | 2 on all 72 bits | runs/033 | 546f93c |
-| Scan shift through every chain, final netlists | all pass | partition 4 chains, top 8 chains pass | runs/033 | 546f93c |
-| Four-state simulation, control outputs after reset | no unknown | on both levels' final netlists: `ro_valid`, `ro_last` and `reg_ack` known in all 600 samples, 2 register transfers; FOUR STATE FAIL with 1,200 errors, all on `scan_out[4]` to `[6]` (see below) | runs/033 | 546f93c |
-| Top die area | at most 5,350,000 um2 | 5,332,242 um2 (2,908.6 x 1,833.3 um, 1.59:1) | runs/033 | 546f93c |
-| Top utilization by the plan's definition | 46% at start | 48.7% final | runs/033 | 546f93c |
-| Channels between partitions | at most 30 um | 29.9 um | runs/033 | 546f93c |
-| Static IR drop, fed at the met5 strap ends and the VDDA pins | 2% top, 3% with the partition | VDD 0.56%, VSS 0.52%, VDDA under 0.01%; partition 0.008% (run 017) | runs/033 | 546f93c |
-| Power at tt | estimate | 219.8 mW (each partition at its own run's 20.54 mW; SRAMs and digitizer at what their Liberty and stated figures give) | runs/033 | 546f93c |
-| Top DRC and LVS | clean | both clean (partitions, SRAMs and the digitizer as black boxes; density not checked) | runs/033 | 546f93c |
-| ECO held to the flow's layout (frozen) | no change of ports, logic, pins, outline | 0 changes of ports, logic, pins, pin order and outline | runs/033 | 546f93c |
+| `motril_acs` sign-off, three modes, after the ECO | SIGNOFF PASS | SIGNOFF PASS with the release bars, 33 checks passed (faults not applicable) | runs/035 | bb80b52 |
+| `motril_acs` setup, ss / tt / ff, every mode | 0 ns | +0.484 ns at ss (func, `u_corr_reset_sync` to the enable of the clock gate of register-file entry 2); shift +1.745 ns and capture +2.223 ns at ss | runs/035 | bb80b52 |
+| `motril_acs` hold, ss / tt / ff, every mode | 0 ns | +0.386 / +0.145 / +0.061 ns, from `u_frame_control/overrun_frames[19]` into `u_reg_access/access_rdata[19]` | runs/035 | bb80b52 |
+| Antenna, after the ECO | no net over | 0 nets | runs/035 | bb80b52 |
+| Recovery, test modes, `corr_rst_n` to the capture registers | 0 ns | +0.317 ns at ss | runs/035 | bb80b52 |
+| Port skew, clk_corr / test modes, ss | 0.5 ns / 1.5 ns | 0.414 ns / 0.744 ns | runs/035 | bb80b52 |
+| Clock-pin slew at tt | 150 ps | 132.3 ps worst, 0 of 5,461 pins over | runs/035 | bb80b52 |
+| Slew and capacitance at ss | 1.5 ns, Liberty | met (electrical 28 of 28; worst slew 0.896 ns at an SRAM address pin) | runs/035 | bb80b52 |
+| Insertion delay from `clk_out` (flat) | 6.0 ns | 5.617 ns at ss, 2.075 ns at ff | runs/035 | bb80b52 |
+| Partition clock pins, flat, ff | within 0.1 ns | 0.053 ns | runs/035 | bb80b52 |
+| Flat timing, every mode, ss and ff | 0 ns | met: setup +0.484 ns (func, ss), recovery +0.037 ns (shift and capture, ss), hold +0.386 ns at ss and +0.061 ns at ff in every mode | runs/035 | bb80b52 |
+| SRAM read catch, flat | within 0.5 ns of the SRAM | -0.099 ns at ss, -0.038 ns at ff (the latest catch register is clocked before its SRAM) | runs/035 | bb80b52 |
+| Capture bus stages, final netlist | exactly 2 | 2 on all 72 bits | runs/035 | bb80b52 |
+| Scan shift through every chain, final netlists | all pass | partition 4 chains, top 8 chains pass | runs/035 | bb80b52 |
+| Four-state simulation, control outputs after reset | no unknown | on both levels' final netlists: `ro_valid`, `ro_last` and `reg_ack` known in all 600 samples, 2 register transfers; FOUR STATE FAIL with 1,200 errors, all on `scan_out[4]` to `[6]` (listed in `signoff/pending`, see below) | runs/035 | bb80b52 |
+| Top die area | at most 5,350,000 um2 | 5,332,242 um2 (2,908.6 x 1,833.3 um, 1.59:1) | runs/035 | bb80b52 |
+| Top utilization by the plan's definition | 46% at start | 48.7% final | runs/035 | bb80b52 |
+| Channels between partitions | at most 30 um | 29.9 um | runs/035 | bb80b52 |
+| Static IR drop, fed at the met5 strap ends and the VDDA pins | 2% top, 3% with the partition | VDD 0.55%, VSS 0.52%, VDDA under 0.01%; partition 0.008% (run 017) | runs/035 | bb80b52 |
+| Power at tt | estimate | 219.7 mW (each partition at its own run's 20.54 mW; SRAMs and digitizer at what their Liberty and stated figures give) | runs/035 | bb80b52 |
+| Top DRC and LVS | clean | both clean (partitions, SRAMs and the digitizer as black boxes; density not checked) | runs/035 | bb80b52 |
+| ECO held to the flow's layout (frozen) | no change of ports, logic, pins, outline | 0 changes of ports, logic, pins, pin order and outline | runs/035 | bb80b52 |
 
-How run 033 got there (records in `runs/`):
+How run 035 got there (record in `runs/`):
 
-- The ECO's structure step put the 52 moved port registers and their buffers straight under the
-  80 `reg_*` pins, which stand 0.92 um apart over 70 um, and the strip below them filled to 80 to
-  118% of its rows. The repair step's routing worked there on about three threads: 17,116
-  violations at its first iteration and 3,594 after eight, five to nine minutes each. The cells
-  now fan out from the pins over 3.5 times their span (commit 99109dc): the structure step routed
-  clean in 7 iterations and the repair step in 17 (21 minutes).
-- The router kept the warm start's cap of 12 iterations for the session's later calls, and a
-  probe's repair routing stopped at 21 violations. Each later call names its own cap (commit
-  ec3391d). The whole ECO, from the repair step to the GDS, then took 59 minutes on 12 threads,
-  against 200 minutes or more for the last step alone in runs 031 and 032.
-- The first sign-off failed three checks: crossings (the digitizer's outputs into the nine
-  capture registers in the test modes, unlisted since the case analysis went), clocks (7 register
-  clock pins at up to 152 ps at tt on two clock twins that had taken a clock-pin buffer 430 to
-  500 um away together with registers by the leaf) and electrical (the scan enable of
-  `reg_rdata[2]` and `[3]` at 1.63 ns at ss, read as 1.32 ns by the last step before its antenna
-  rounds). Commit 546f93c lists the crossing with its reason, and commit 4a34c00 puts a twin
-  beside its leaf for the far loads alone and chains data pins from 1.2 ns. The last step ran
-  again from the repaired top and the second sign-off passed.
+- The top was built again from synthesis after commit 1d63e75. Its flow and the ECO's structure
+  and repair steps converged as in run 033 (repair routing from 9,520 violations to none in 19
+  iterations), and the ECO took 70 minutes on 12 threads.
+- The first sign-off failed antenna, clocks and electrical, all from the ECO's last step, which
+  judges its edits on the parasitics from before them. It fed late clock-pin buffers from leaves
+  600 to 820 um away (13 read-data registers went to 268 ps at tt), a twin beside a leaf took
+  three far buffers with one register (214 ps), one repeater chain served slow pins 2.6 mm apart
+  (the scan enable of `reg_rdata[8]` at 1.76 ns at ss), and a flow diode 1.2 mm from the only gate
+  left on a capture clock leaf kept that net over its met4 ratio through every antenna round.
+  Commits 714c8e5 and bb80b52 feed such buffers through a tap beside the leaf's driver, give a
+  twin the far buffers alone, chain far-apart slow pins separately, allow six antenna rounds, and
+  take diodes over 150 um from every gate of their net off clock nets, edited nets and violating
+  nets. The last step ran again twice in copy variants, and its final result passed.
 
 Still open:
 
-- The four-state own check on the final netlists (commit e73f61a) fails. `ro_valid`, `ro_last`
-  and `reg_ack` are known in every sample and both register transfers complete, but the bench
+- The four-state own check on the final netlists (commit e73f61a) fails in runs 033 and 035 and
+  stands in `signoff/pending`. `ro_valid`, `ro_last` and `reg_ack` are known in every sample and
+  both register transfers complete, but the bench
   also judges each `scan_out` bit in functional mode from its 200th sample on, and
   `scan_out[4]` to `[6]` stay unknown to the end (1,200 errors over 600 cycles). Scan stitching
   ends chains 4 to 6 on the correction unit's `slope_partial` registers, which have no reset. The
@@ -93,12 +94,15 @@ Still open:
   committed check covers `ro_data` or a longer run yet. The requirements ask that no control
   output be unknown after reset; the interface specification (Test) describes `scan_out` only as
   the chains' outputs in the test modes.
-- Release: no release build (`make release` from a clean checkout) of the present commit has
-  been made; run 033 is a dev build whose steps were started by hand, with the probe's structure
-  step copied in (its record says how). Run 033's ECO took 59 minutes, so a release build may now
-  fit in one working day; that has not been tried.
-- Hold at ff into `u_sram_b1`'s write data stands on 27 ps, through the SRAM's typical-only view
-  with its 10% derate.
+- Release: no release build of the present commit has been made. Run 035 is a dev build whose
+  steps were started by hand; its last step ran in copy variants whose results were copied into
+  the build's `eco` folder (its record says how). The release build of commit f3f0b8d (205
+  minutes from a clean clone) failed at the top with that commit's last step: antenna 1 net,
+  electrical (`reg_ack` at 1.66 ns at ss), hold -0.073 ns at tt into `u_reg_access/access_rdata`,
+  and 21 clock pins over 150 ps at tt.
+- The ECO's last step still judges its edits on the parasitics from before them, so each run's
+  first sign-off has found something new there (runs 031, 033 and 035).
+- Hold at ff stands on 61 ps, into `u_reg_access/access_rdata[19]`.
 
 Release 1.0 is commit 3dfaf78, built by `make release` from a clean checkout and an empty build
 folder on 2026-12-26 (193 minutes from 01:19 to 04:32 UTC, the partition flow on 4 threads and the top on 8). The partition
@@ -142,7 +146,7 @@ tests Python 3 with pytest and numpy.
 
 | command | what it does |
 |---|---|
-| `make test` | unit tests of the model, the digitizer views and the project's own checks |
+| `make test` | unit tests of the model, the digitizer views and the project's own checks, and the register port's reset-edge bench |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make mutants` | the mutant check and coverage of both levels (90% of lines and branches) |
 | `make partition-place`, `make partition-check` | the partition through global placement, and its floorplan and scan check |
@@ -162,6 +166,6 @@ a fresh checkout redoes only the stages whose inputs changed.
 CI runs `bash .ci/run`, which installs what it needs, runs the steps above except `make signoff`,
 `make own-checks` and `make picture`, and ends with a line of the form `N passed, N failed`. Coverage
 runs in CI with the mutants. The full build and sign-off of `make signoff` run outside CI. In run
-033 the partition took 15 minutes, the top's flow 73 minutes from synthesis to its final report, its
-ECO 59 minutes from the repair step on (12 threads; the structure step took 15 minutes on 6), and
-each whole sign-off of the top about 20 minutes.
+033 the partition took 15 minutes. In run 035 the top's flow took 74 minutes from synthesis to its
+final report (8 threads), its ECO 70 minutes (12 threads), and each whole sign-off of the top 20 to
+35 minutes. The release build of commit f3f0b8d took 205 minutes from a clean clone.
