@@ -31,7 +31,7 @@ been made.
 | Throughput (bench workload) | at least 1,024 products per cycle | 1,024 | bench `test=workload` | 6e27eb9 |
 | Readout of a bank, ready high | at most 1,200 cycles from the boundary that ends the bank's last frame | 661 at most (bench runs `states`, `nostate` and `vvtable`; 623 in `workload`), counted from the cycle in which the stimulus gives the digitizer model that boundary's frame bit | sign-off bench, every run with `ro_ready` high through a readout | 1d63e75 |
 | Bench runs on the RTL, top | all pass | 16 of 16 items (11 runs) | sign-off bench, run 035 | bb80b52 |
-| Register port, `corr_rst_n` at each `reg_clk` edge of a transfer, each register resolving its own way | every trial passes; at most one register takes the reset term at an edge | 114 trials, 57 mixes pass; the port of 851892c fails (46 failures) | `tests/test_reg_port.py` | 6929be6 |
+| Register port, `corr_rst_n` at each `reg_clk` edge of a transfer, each register resolving its own way | every trial passes; at most one register takes the reset term at an edge | 114 trials, 57 mixes pass; the port of 851892c fails (46 failures) | `tests/test_reg_port.py` | 04c3479 |
 | Mutants, top (all, control) | 85%, 70% | 29 of 30, 19 of 20 | sign-off mutants, run 035 | bb80b52 |
 | Mutants, partition, its own bench (all, control) | 85%, 70% | 30 of 30, 20 of 20 | release run | 3dfaf78 |
 | Coverage, lines and branches, top | 90% | 100%, 99.6% | sign-off coverage, run 035 | bb80b52 |
