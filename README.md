@@ -101,9 +101,14 @@ Still open:
   minutes from a clean clone) failed at the top with that commit's last step: antenna 1 net,
   electrical (`reg_ack` at 1.66 ns at ss), hold -0.073 ns at tt into `u_reg_access/access_rdata`,
   and 21 clock pins over 150 ps at tt.
-- The ECO's last step still judges its edits on the parasitics from before them, so each run's
-  first sign-off has found something new there (runs 031, 033 and 035).
+- The ECO's last step still judges its edits on the parasitics from before them, so the first
+  sign-offs of runs 033 and 035 and the release build of commit f3f0b8d each found something new
+  there.
 - Hold at ff stands on 61 ps, into `u_reg_access/access_rdata[19]`.
+- On the test modes' recovery path from `corr_rst_n` to `u_capture/code_fall_q[6]` the flat
+  script reads +0.037 ns at ss and sign-off +0.317 ns. The flat script times that input from the
+  propagated `clk_scan` edge (5.577 ns of network delay at launch); the difference was not traced
+  further.
 
 Release 1.0 is commit 3dfaf78, built by `make release` from a clean checkout and an empty build
 folder on 2026-12-26 (193 minutes from 01:19 to 04:32 UTC, the partition flow on 4 threads and the top on 8). The partition
