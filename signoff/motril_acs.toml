@@ -102,7 +102,7 @@ reason = "register port handshake: the request into clk_corr and the acknowledge
 scheme = "other"
 from = ["u_reg_port.hold_wdata"]
 to = ["scan_out"]
-reason = "chain 7 ends on a write-data holding register, so scan_out[7] shows it in every mode; the port is read only while shifting"
+reason = "chain 7 ends on a write-data holding register; its gate holds scan_out[7] at 0 while test_mode is 0, and the port is read only while shifting"
 
 [[crossing]]
 scheme = "other"

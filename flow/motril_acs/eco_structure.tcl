@@ -250,6 +250,79 @@ for {set stage 0} {$stage < 4 && abs($apart) > 0.3} {incr stage} {
     utl::info FLW 1004 [format "Test modes: clk_reg tree %+.3f ns from the clk_corr tree" [expr {-$apart}]]
 }
 
+# SCAN OUTPUTS AT 0 IN FUNCTIONAL MODE
+# The RTL holds scan_out at 0; the stitch step drives each port from its chain's last flip-flop.
+# Chains 4 to 6 end on registers of the correction unit that have no reset and load unknown data
+# while the unit is idle, so in functional mode the netlist's scan_out[4] to [6] stayed unknown
+# after both resets (four-state simulation on the final netlists, runs 033 and 035). Each port is
+# now driven through an AND with test_mode, beside the port, and a buffer of its own: scan_out is 0
+# while test_mode is 0, as in the RTL, and shows its chain in both test modes. The gate's test_mode
+# input joins the net of the test_mode buffer tree whose driver stands nearest.
+proc eco_test_mode_nets {} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm test_mode] getNet]]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach iterm [[lindex $nets $i] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} continue
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL" && [lsearch -exact $nets $out] < 0} { lappend nets $out }
+        }
+    }
+    return $nets
+}
+
+proc eco_net_source {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [balance_location $iterm] }
+    }
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    list [$box xMin] [$box yMin]
+}
+
+set test_mode_nets [eco_test_mode_nets]
+set core_top [[$block getCoreArea] yMax]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    if {$bterm eq "NULL"} { utl::error FLW 1090 "eco: no port scan_out\[$chain\]" }
+    set port_net [$bterm getNet]
+    set drivers {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+    }
+    if {[llength $drivers] != 1 || [llength [$port_net getITerms]] != 1} {
+        utl::error FLW 1091 "eco: scan_out\[$chain\] has [llength [$port_net getITerms]] pins, [llength $drivers] drivers"
+    }
+    set x [[$bterm getBBox] xMin]
+    set y [expr {$core_top - 12000}]
+    set nearest ""
+    set best 1e18
+    foreach net $test_mode_nets {
+        lassign [eco_net_source $net] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$distance < $best} { set best $distance; set nearest $net }
+    }
+    set chain_net [odb::dbNet_create $block "scan_out_chain_$chain"]
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    set driver [lindex $drivers 0]
+    $driver disconnect
+    $driver connect $chain_net
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2] "scan_out_gate_$chain"]
+    set drive [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] "scan_out_drive_$chain"]
+    foreach inst [list $gate $drive] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect $nearest
+    [$gate findITerm X] connect $gated_net
+    [$drive findITerm A] connect $gated_net
+    [$drive findITerm X] connect $port_net
+    lappend rewired [$port_net getName] [$nearest getName]
+    utl::info FLW 1092 [format "scan_out\[%d\]: gated by test_mode net %s (its driver %.0f um away)" $chain [$nearest getName] [ord::dbu_to_microns $best]]
+}
+
 # LEGALIZATION AND ROUTING
 # Only new and moved cells may move.
 set locked {}

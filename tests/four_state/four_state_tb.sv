@@ -9,7 +9,6 @@ module four_state_tb;
   localparam real REG_HALF = 25.0;
   localparam int RESET_NS = 400;
   localparam int CYCLES = 600;
-  localparam int SCAN_SETTLE = 200;
 
   logic        adc_clk = 1'b0;
   logic        reg_clk = 1'b0;
@@ -117,17 +116,12 @@ module four_state_tb;
       judge("ro_valid", ro_valid);
       judge("ro_last", ro_last);
       judge("reg_ack", reg_ack);
-      // In a netlist each scan_out is the last flip-flop of its chain, which has no reset and
-      // holds functional data, so it is judged only once its logic has been loaded.
+      // scan_out is 0 while test_mode is 0, in the RTL and, through its gate, in a netlist.
       for (int i = 0; i < 8; i++) begin
-`ifdef NETLIST
-        if (samples > SCAN_SETTLE) judge($sformatf("scan_out[%0d]", i), scan_out[i]);
-`else
         if (scan_out[i] !== 1'b0) begin
           errors++;
           if (errors <= 10) $display("FOUR STATE X: scan_out[%0d] is %b in functional mode at %0t", i, scan_out[i], $time);
         end
-`endif
       end
     end
     $display("FOUR STATE %0d samples over %0d correlator cycles, %0d register transfers, %0d errors", samples,
