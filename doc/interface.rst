@@ -387,4 +387,4 @@ In functional operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` 
 domains run on ``scan_clk`` and the resets bypass their synchronizers. ``scan_en`` at 1 shifts
 chains 0 to 7 from ``scan_in`` to ``scan_out``. Chains 0 to 3 thread the four partitions in
 chain order, chains 4 to 6 hold the top's ``clk_corr`` registers and chain 7 its ``clk_reg``
-registers.
+registers. While ``test_mode`` is 0, ``scan_out[7:0]`` is 0.

@@ -444,6 +444,12 @@ is routed and extracted before any repair:
 * The four partition clock pins are measured at ff, and each pin more than 0.04 ns ahead of the
   latest gets clkbuf_1 stages beside its tap.
 * The scan clock meeting point is measured again and mended as in the tree step.
+* Each ``scan_out`` port is driven through an ``and2_2`` with ``test_mode`` and a ``buf_8``
+  beside the port, so that ``scan_out`` is 0 while ``test_mode`` is 0, as in the RTL. The gate's
+  ``test_mode`` input joins the net of the ``test_mode`` buffer tree whose driver stands nearest.
+  (Chains 4 to 6 end on registers of the correction unit that have no reset, and without the gate
+  the final netlist's ``scan_out[4]`` to ``[6]`` stayed unknown in functional mode, runs 033 and
+  035.)
 
 The repair step (``eco.tcl``) follows on the structure step's extraction. It routes its edits
 once and leaves the antenna violations it finds to the last step (from commit 9ddda97, run 030):
@@ -595,7 +601,9 @@ behind a wrapper, with the test enable on ``scan_en``.
    * - 7
      - the top's ``clk_reg`` registers
 
-Falling-edge flops come first in their chain. No chain ends on the first stage of a synchronizer.
+Falling-edge flops come first in their chain. No chain ends on the first stage of a synchronizer. Each
+``scan_out`` port is gated with ``test_mode`` on the routed top (above), so it is 0 in functional
+operation.
 
 The tester drives ``scan_en`` and ``scan_in`` 20 ns after the rising edge of ``scan_clk``, as the
 shift SDC budgets every scan input, and the ``scan_en`` distribution must settle before the next

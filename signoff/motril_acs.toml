@@ -7,8 +7,8 @@ patience = 4
 [vars]
 partition_views = "build/flow/lag_partition/views"
 
-# The signed-off layout is the routed top after its ECO (make top-eco), which may only resize cells
-# and add buffers to the flow's layout, and keeps its ports, pins and outline.
+# The signed-off layout is the routed top after its ECO (make top-eco), which may only resize cells,
+# add buffers and gate the scan outputs with test_mode, and keeps its ports, pins and outline.
 [files]
 synth = "build/flow/motril_acs/results/sky130hd/motril_acs/base/1_2_yosys.v"
 odb = "build/flow/motril_acs/results/sky130hd/motril_acs/eco/6_final.odb"
@@ -18,6 +18,8 @@ gds = "build/flow/motril_acs/results/sky130hd/motril_acs/eco/6_final.gds"
 [frozen]
 start = "build/flow/motril_acs/results/sky130hd/motril_acs/eco/eco_named.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
+except = ["scan_out*"]
+reason = "the structure step puts an AND with test_mode ahead of each scan_out port's buffer, so that scan_out is 0 in functional mode, as in the RTL; the chains are unchanged in both test modes"
 
 # POWER FEED
 # The chip's supply meets the block at the ends of its met5 straps on the west and east edges, and
@@ -97,12 +99,6 @@ reason = "asserted asynchronously, released through the clk_reg reset synchroniz
 scheme = "synchroniser"
 from = ["u_reg_port.request", "u_reg_access.access_ack"]
 reason = "register port handshake: the request into clk_corr and the acknowledge back into clk_reg, two stages each"
-
-[[crossing]]
-scheme = "other"
-from = ["u_reg_port.hold_wdata"]
-to = ["scan_out"]
-reason = "chain 7 ends on a write-data holding register; its gate holds scan_out[7] at 0 while test_mode is 0, and the port is read only while shifting"
 
 [[crossing]]
 scheme = "other"

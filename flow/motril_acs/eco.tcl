@@ -77,6 +77,36 @@ foreach net [$block getNets] {
     utl::info FLW 1005 [format "Long route %s: %.2f ns at its slowest load, split halfway" [$net getName] [expr {$worst * 1e9}]]
     incr long_nets
 }
+# An output port whose only load is the port is split the same way, halfway between its driver and
+# the pin: reg_ack's buffer stands 2.25 mm from its pin and gave it 1.66 to 1.87 ns of slew at ss
+# (release build of f3f0b8d, probe of run 036), where run 035 had passed.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} continue
+    set driver [lindex [$net getITerms] 0]
+    if {![$driver isOutputSignal] || [[[$driver getInst] getMaster] isBlock]} continue
+    set pin [sta::find_pin [$bterm getName]]
+    if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 1093 "eco: no timing pin for port [$bterm getName]" }
+    set vertex [lindex [$pin vertices] 0]
+    set worst [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
+    if {$worst < 1.2e-9} continue
+    lassign [balance_location $driver] dx dy
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16] "long_route_port_[incr long_nets]"]
+    $buffer setLocation [expr {round(($dx + $px) / 2.0)}] [expr {round(($dy + $py) / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    # The port keeps its net, which keeps its name; the driver takes a new one.
+    set driver_net [odb::dbNet_create $block "long_route_port_net_$long_nets"]
+    $driver disconnect
+    $driver connect $driver_net
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm X] connect $net
+    lappend rewired [$net getName] [$driver_net getName]
+    utl::info FLW 1094 [format "Long route to port %s: %.2f ns at the pin, split halfway" [$bterm getName] [expr {$worst * 1e9}]]
+}
 utl::info FLW 1006 "Long routes split: $long_nets."
 
 # REPAIR

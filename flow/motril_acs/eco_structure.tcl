@@ -254,10 +254,14 @@ for {set stage 0} {$stage < 4 && abs($apart) > 0.3} {incr stage} {
 # The RTL holds scan_out at 0; the stitch step drives each port from its chain's last flip-flop.
 # Chains 4 to 6 end on registers of the correction unit that have no reset and load unknown data
 # while the unit is idle, so in functional mode the netlist's scan_out[4] to [6] stayed unknown
-# after both resets (four-state simulation on the final netlists, runs 033 and 035). Each port is
-# now driven through an AND with test_mode, beside the port, and a buffer of its own: scan_out is 0
+# after both resets (four-state simulation on the final netlists, runs 033 and 035). Each port's
+# driver, a buffer, now takes its input through an AND with test_mode beside it: scan_out is 0
 # while test_mode is 0, as in the RTL, and shows its chain in both test modes. The gate's test_mode
-# input joins the net of the test_mode buffer tree whose driver stands nearest.
+# input joins the net of the test_mode buffer tree with a pin nearest to it, and the repair step
+# buffers that branch. (Gates put beside the ports instead, up to 1.4 mm from the drivers, gave the
+# drivers' long nets a gate at their far end: the last step's antenna rounds then moved two drivers
+# to the gates, which left 1.69 and 1.79 ns of slew at ss on their inputs, and the 16 new cells on
+# the north edge beside the register port pins took reg_ack's route to 1.87 ns. Probe of run 036.)
 proc eco_test_mode_nets {} {
     set block [ord::get_db_block]
     set nets [list [[$block findBTerm test_mode] getNet]]
@@ -273,16 +277,17 @@ proc eco_test_mode_nets {} {
     return $nets
 }
 
-proc eco_net_source {net} {
+# Manhattan distance from a point to the nearest cell pin of a net, in database units.
+proc eco_net_distance {net x y} {
+    set best 1e18
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [balance_location $iterm] }
+        lassign [balance_location $iterm] px py
+        set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
     }
-    set box [[lindex [$net getBTerms] 0] getBBox]
-    list [$box xMin] [$box yMin]
+    return $best
 }
 
 set test_mode_nets [eco_test_mode_nets]
-set core_top [[$block getCoreArea] yMax]
 for {set chain 0} {$chain < 8} {incr chain} {
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     if {$bterm eq "NULL"} { utl::error FLW 1090 "eco: no port scan_out\[$chain\]" }
@@ -291,36 +296,32 @@ for {set chain 0} {$chain < 8} {incr chain} {
     foreach iterm [$port_net getITerms] {
         if {[$iterm isOutputSignal]} { lappend drivers $iterm }
     }
-    if {[llength $drivers] != 1 || [llength [$port_net getITerms]] != 1} {
-        utl::error FLW 1091 "eco: scan_out\[$chain\] has [llength [$port_net getITerms]] pins, [llength $drivers] drivers"
+    set driver [lindex $drivers 0]
+    if {[llength $drivers] != 1 || [llength [$port_net getITerms]] != 1 || ![balance_is_buffer [[$driver getInst] getMaster]]} {
+        utl::error FLW 1091 "eco: scan_out\[$chain\] has [llength [$port_net getITerms]] pins and [llength $drivers] drivers, not one buffer"
     }
-    set x [[$bterm getBBox] xMin]
-    set y [expr {$core_top - 12000}]
+    set buffer [$driver getInst]
+    set input [$buffer findITerm A]
+    set chain_net [$input getNet]
+    lassign [balance_location $buffer] x y
     set nearest ""
     set best 1e18
     foreach net $test_mode_nets {
-        lassign [eco_net_source $net] sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        set distance [eco_net_distance $net $x $y]
         if {$distance < $best} { set best $distance; set nearest $net }
     }
-    set chain_net [odb::dbNet_create $block "scan_out_chain_$chain"]
     set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
-    set driver [lindex $drivers 0]
-    $driver disconnect
-    $driver connect $chain_net
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2] "scan_out_gate_$chain"]
-    set drive [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] "scan_out_drive_$chain"]
-    foreach inst [list $gate $drive] {
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    $input disconnect
     [$gate findITerm A] connect $chain_net
     [$gate findITerm B] connect $nearest
     [$gate findITerm X] connect $gated_net
-    [$drive findITerm A] connect $gated_net
-    [$drive findITerm X] connect $port_net
-    lappend rewired [$port_net getName] [$nearest getName]
-    utl::info FLW 1092 [format "scan_out\[%d\]: gated by test_mode net %s (its driver %.0f um away)" $chain [$nearest getName] [ord::dbu_to_microns $best]]
+    $input connect $gated_net
+    lappend rewired [$chain_net getName] [$nearest getName]
+    utl::info FLW 1092 [format "scan_out\[%d\]: %s takes its chain through a gate with test_mode net %s (a pin %.0f um away)" \
+        $chain [$buffer getName] [$nearest getName] [ord::dbu_to_microns $best]]
 }
 
 # LEGALIZATION AND ROUTING
