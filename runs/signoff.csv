@@ -13,16 +13,16 @@ lag_partition,timed_endpoints,11706
 lag_partition,wire_length_um,296766
 motril_acs,bench_products_per_cycle,1024
 motril_acs,bench_readout_cycles,623
-motril_acs,cell_area_um2,440402
+motril_acs,cell_area_um2,440525
 motril_acs,core_area_um2,5.28383e+06
 motril_acs,die_area_um2,5.33224e+06
-motril_acs,excepted_endpoints,2348
+motril_acs,excepted_endpoints,2346
 motril_acs,exceptions,20
-motril_acs,hold_slack_ns,0.060607
+motril_acs,hold_slack_ns,0.095647
 motril_acs,max_delays_ns,12.5
 motril_acs,period_ns,12.5
-motril_acs,power_mw,219.709
-motril_acs,setup_slack_ns,0.317218
+motril_acs,power_mw,219.684
+motril_acs,setup_slack_ns,0.290026
 motril_acs,synth_cells,42487
-motril_acs,timed_endpoints,46385
-motril_acs,wire_length_um,3.09269e+06
+motril_acs,timed_endpoints,46377
+motril_acs,wire_length_um,3.1007e+06

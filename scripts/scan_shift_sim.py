@@ -18,6 +18,7 @@ DIGITIZER_MODEL = ROOT / "macros/acs_digitizer/acs_digitizer_model.sv"
 BENCH = ROOT / "tests/scan/scan_shift_tb.sv"
 LEVELS = {"lag_partition": 4, "motril_acs": 8}
 LATCH = re.compile(r"__dlx")
+AND2 = re.compile(r"__and2_")
 
 
 def chain_lengths(netlist, chains):
@@ -30,8 +31,22 @@ def chain_lengths(netlist, chains):
                     loads.setdefault(bit, []).append((name, pin))
     outputs = {bit: index for index, bit in enumerate(netlist.ports["scan_out"]["bits"])}
 
+    # The top gates each scan_out with test_mode: an AND whose other input is test_mode, through
+    # buffers only, passes the chain in the test modes.
+    opened = set()
+    if "test_mode" in netlist.ports:
+        pending = list(netlist.ports["test_mode"]["bits"])
+        while pending:
+            bit = pending.pop()
+            if bit in opened:
+                continue
+            opened.add(bit)
+            for cell, pin in loads.get(bit, []):
+                if BUFFER.search(netlist.cells[cell]["type"]) and pin == "A":
+                    pending.append(netlist.pin(cell, "X"))
+
     def fanout(bit, depth=0):
-        # Scan inputs and scan_out bits reached from a bit through buffers and inverters.
+        # Scan inputs and scan_out bits reached from a bit through buffers, inverters and test_mode gates.
         found, ports = [], []
         if bit in outputs:
             ports.append(outputs[bit])
@@ -41,6 +56,11 @@ def chain_lengths(netlist, chains):
                 found.append(cell)
             elif depth < 32 and (BUFFER.search(kind) or INVERTER.search(kind)) and pin == "A":
                 more, more_ports = fanout(netlist.pin(cell, "X" if BUFFER.search(kind) else "Y"), depth + 1)
+                found += more
+                ports += more_ports
+            elif depth < 32 and AND2.search(kind) and pin in ("A", "B") \
+                    and netlist.pin(cell, "B" if pin == "A" else "A") in opened:
+                more, more_ports = fanout(netlist.pin(cell, "X"), depth + 1)
                 found += more
                 ports += more_ports
         return found, ports

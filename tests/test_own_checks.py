@@ -105,6 +105,50 @@ def test_scan_shift_broken_chain_fails(tmp_path):
     assert "SCAN PASS" not in output
 
 
+def gated_netlist(path, gate_input):
+    # Two chains of two flip-flops whose scan_out ports are gated as the top's are: an AND with
+    # gate_input beside a buffer that drives the port.
+    lines = ["module lag_partition (clk, scan_en, test_mode, scan_in, scan_out);",
+             "  input clk; input scan_en; input test_mode; input [1:0] scan_in; output [1:0] scan_out;",
+             "  wire mode_buffered;",
+             "  sky130_fd_sc_hd__buf_4 mode_buffer (.A(test_mode), .X(mode_buffered));"]
+    for chain in range(2):
+        previous = f"scan_in[{chain}]"
+        for index in range(2):
+            net = f"chain_{chain}_{index}"
+            lines.append(f"  wire {net};")
+            lines.append(f"  sky130_fd_sc_hd__sdfxtp_1 flop_{chain}_{index} (.CLK(clk), .D(1'b0), "
+                         f".SCD({previous}), .SCE(scan_en), .Q({net}));")
+            previous = net
+        lines.append(f"  wire gated_{chain};")
+        lines.append(f"  sky130_fd_sc_hd__and2_2 gate_{chain} (.A({previous}), .B({gate_input}), .X(gated_{chain}));")
+        lines.append(f"  sky130_fd_sc_hd__buf_2 out_{chain} (.A(gated_{chain}), .X(scan_out[{chain}]));")
+    lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def traced(path):
+    sys.path.insert(0, str(SCRIPTS))
+    from capture_bus_stages import Netlist, load
+    from scan_shift_sim import chain_lengths
+    return chain_lengths(Netlist(load([path], "lag_partition")), 2)
+
+
+@needs("yosys")
+def test_scan_trace_through_test_mode_gate(tmp_path):
+    gated_netlist(tmp_path / "gated.v", "mode_buffered")
+    lengths, problems = traced(tmp_path / "gated.v")
+    assert problems == [] and lengths == {0: 2, 1: 2}
+
+
+@needs("yosys")
+def test_scan_trace_gate_on_other_signal_fails(tmp_path):
+    gated_netlist(tmp_path / "enable.v", "scan_en")
+    lengths, problems = traced(tmp_path / "enable.v")
+    assert lengths == {} and len(problems) == 2
+    assert "without reaching scan_out[0]" in problems[0]
+
+
 # FOUR-STATE SIMULATION
 @needs("iverilog")
 def test_four_state_x_on_control_output_fails(tmp_path):
