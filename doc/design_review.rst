@@ -125,7 +125,9 @@ are named as they are selected (``+test=NAME``) in the top-level testbench.
      - The capture SDC in every early and full sign-off run of the top. On the routed top (run
        018) the register port's paths into clk_corr hold, while 32 from ``access_rdata`` into
        ``reg_rdata`` miss hold by up to 1.30 ns at ss, and 27 from the ``reg_wdata`` and
-       ``reg_we`` ports into the holding registers. Open, listed in the pending file.
+       ``reg_we`` ports into the holding registers. Those misses were mended by run 025's ECO;
+       in run 036 capture-mode hold is met by sign-off (+0.325 ns at ss, +0.096 ns at ff) and by
+       flat timing.
    * - C4
      - The planned rows did not fit the 1,790 um die height once the 60 um macro spacing and
        the integrator row were counted.

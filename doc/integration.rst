@@ -8,8 +8,8 @@ unit and register port, and the digitizer ``acs_digitizer`` as a black box. The 
 met1 to met5. The digitizer has no layout in the block's GDS. Its cell is left empty at
 (1,244.30, 5.44) um in R0, and the analog layout is merged there at chip level.
 
-The block is not signed off yet. The misses that remain are listed under Open limits below, with
-their figures from runs 025 and 026.
+The top signs off with the release bars in run 036, a dev build; the limits that stand closest,
+and what remains open, are listed under Open limits below.
 
 Hand-off views
 --------------
@@ -347,6 +347,8 @@ The protocol is as follows:
   so hold between them is checked here, the register port included. The nine falling-edge
   capture registers at the head of chain 4 take the digitizer's held code, which is unknown, and
   are masked.
+* Functional operation. While ``test_mode`` is 0, ``scan_out[7:0]`` is 0: each port's driver takes
+  its chain through an AND with ``test_mode`` (the ECO's structure step).
 * Resets. With the synchronizers bypassed, the tester drives ``corr_rst_n`` and ``reg_rst_n`` like
   ``scan_in``, at most 20 ns after a rising edge.
 * Mode change. The tester changes ``scan_en`` 20 ns after a rising edge, as the shift SDC budgets
@@ -404,36 +406,35 @@ had 0.603 ns at ss (six of 768 over the bound).
 Open limits
 -----------
 
-``signoff/pending`` holds one row, the four-state own check (1,200 errors, all on ``scan_out[4]``
-to ``[6]`` in functional mode). The top's figures are from run 035 (the RTL with both register
-port mends, built again from synthesis and signed off at commit bb80b52). The last release build
-is that of commit f3f0b8d, which failed at the top. Against run 033, the layout before the second
-register port mend:
+``signoff/pending`` is empty. The top's figures are from run 036 (run 035's routed top, whose
+RTL carries both register port mends, with the ECO of commit 112d6ac, which gates the scan
+outputs with ``test_mode``). Run 036 is a dev build; no release build of its commit had finished when this was written. Against run 035:
 
 .. list-table::
    :header-rows: 1
 
    * - Key
-     - Run 035
+     - Run 036
      - Limit
    * - ``motril_acs:clocks``
-     - ``clk_corr`` port registers 0.414 ns from their mean at ss, test modes 0.744 ns, clock-pin
-       slew at tt 132.3 ps worst (run 033: 0.435 ns, 0.875 ns, 137.9 ps).
+     - ``clk_corr`` port registers 0.400 ns from their mean at ss, test modes 0.747 ns, clock-pin
+       slew at tt 132.6 ps worst (run 035: 0.414 ns, 0.744 ns, 132.3 ps).
      - 0.5 ns (``clk_corr``), 1.5 ns (others), 150 ps
    * - ``motril_acs:slack``
-     - Setup +0.484 ns at ss, recovery +0.317 ns at ss in the test modes; hold +0.386 ns at ss and
-       +0.061 ns at ff, into ``u_reg_access/access_rdata[19]`` (run 033: +0.139 ns, +0.483 ns,
-       +0.289 ns, +0.027 ns).
+     - Setup +0.311 ns at ss, recovery +0.290 ns at ss in the test modes; hold +0.325 ns at ss and
+       +0.096 ns at ff, the latter into ``u_reg_access/access_rdata[26]`` (run 035: +0.484 ns,
+       +0.317 ns, +0.386 ns, +0.061 ns).
      - 0 ns
    * - ``motril_acs:antenna``
      - No net over its ratio.
      - the kit's ratios
    * - ``flat_timing``
      - Met in every mode at ss and ff (recovery +0.037 ns at ss in the test modes); partition clock
-       pins 0.053 ns apart at ff; insertion 5.617 ns at ss (run 033: +0.198 ns, 0.023 ns, 5.737 ns).
+       pins 0.046 ns apart at ff; insertion 5.625 ns at ss (run 035: +0.037 ns, 0.053 ns, 5.617 ns).
      - 0 ns, 0.1 ns
    * - ``four_state``
-     - FOUR STATE FAIL, 1,200 errors on ``scan_out[4]`` to ``[6]`` (run 033 the same).
+     - FOUR STATE PASS, 0 errors in 600 samples on both levels' final netlists (run 035: FOUR STATE
+       FAIL, ``scan_out[4]`` to ``[6]`` unknown in functional mode).
      - no unknown
 
 The register port's read-data and holding registers stand by their pins on the north edge from
@@ -442,7 +443,7 @@ run 026 on (from run 033 fanned out over about 250 um of the edge, 25 to 60 um b
 ``reg_rdata[4]`` crossed 1.7 mm to its pin).
 
 Setup, hold and recovery are met in all three modes at ss, tt and ff in run 025, by sign-off and
-by flat timing, in run 026 by sign-off, and in runs 031, 033 and 035 by both, so the port budgets of
+by flat timing, in run 026 by sign-off, and in runs 031, 033, 035 and 036 by both, so the port budgets of
 every mode hold there. Run 027 missed hold and one setup path inside the block, not at its ports. The output slew at the ``reg_rdata`` ports
 is the one electrical figure an integrator sees at the pins.
 
@@ -453,6 +454,6 @@ These notes take the partition's figures from run 017 and the release run, and t
 025: its sign-off report and the flat timing, insertion and scan shift reports that
 ``make own-checks`` wrote for it. The hand-off views listed in the release notes were written by
 ``make handoff`` in the release run (commit 3dfaf78, the layout of run 024). The open-limits
-table above takes run 035's sign-off and own checks. Run 035 signed off the top as a dev build;
+table above takes run 036's sign-off and own checks. Run 036 signed off the top as a dev build;
 no hand-off views were written from it, and the port budgets and figures in the body of these
 notes were not read again on it.

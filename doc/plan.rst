@@ -444,17 +444,22 @@ is routed and extracted before any repair:
 * The four partition clock pins are measured at ff, and each pin more than 0.04 ns ahead of the
   latest gets clkbuf_1 stages beside its tap.
 * The scan clock meeting point is measured again and mended as in the tree step.
-* Each ``scan_out`` port is driven through an ``and2_2`` with ``test_mode`` and a ``buf_8``
-  beside the port, so that ``scan_out`` is 0 while ``test_mode`` is 0, as in the RTL. The gate's
-  ``test_mode`` input joins the net of the ``test_mode`` buffer tree whose driver stands nearest.
-  (Chains 4 to 6 end on registers of the correction unit that have no reset, and without the gate
-  the final netlist's ``scan_out[4]`` to ``[6]`` stayed unknown in functional mode, runs 033 and
-  035.)
+* Each ``scan_out`` port's driver, a buffer, takes its chain through an ``and2_2`` with
+  ``test_mode`` beside it, so that ``scan_out`` is 0 while ``test_mode`` is 0, as in the RTL. The
+  gate's ``test_mode`` input joins the net of the ``test_mode`` buffer tree with a pin nearest to
+  it, and the repair step buffers that branch. (Chains 4 to 6 end on registers of the correction
+  unit that have no reset, and without the gate the final netlist's ``scan_out[4]`` to ``[6]``
+  stayed unknown in functional mode, runs 033 and 035. Gates beside the ports, up to 1.4 mm from
+  the drivers, put a gate at the far end of the drivers' long nets; the last step's antenna
+  rounds then moved two drivers there and left their inputs over the slew limit, run 036.)
 
 The repair step (``eco.tcl``) follows on the structure step's extraction. It routes its edits
 once and leaves the antenna violations it finds to the last step (from commit 9ddda97, run 030):
 its own rounds of ``repair_antennas`` and buffers took about 200 of its 229 minutes in run 026,
-and a release build with the last step as well did not fit a session. A last step
+and a release build with the last step as well did not fit a session. Before its repair it
+splits each data net whose slowest load sees over 1.2 ns at ss with a ``buf_8`` halfway, and each
+output port's net whose pin does with a ``buf_16`` halfway (``reg_ack``'s driver stands 2.25 mm
+from its pin, 1.87 ns in run 036's first try). A last step
 (``eco_fix.tcl``, run 027) takes the repaired top, extracted again at ss, tt and ff
 (``eco_fix_extract.tcl``), and makes only targeted edits for what sign-off found after the repair
 in run 026:

@@ -33,3 +33,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
 033,motril_acs,6_final eco,0.139,-,0.289,0,0,440704,546f93c,register port mend (851892c) from an empty build folder; ECO structure step with the port cells fanned out from the reg_* pins (99109dc; routed clean in 7 iterations) and named routing caps (ec3391d); repair routed clean in 17 iterations; last step again with twins beside the leaf and slow data pins from 1.2 ns (4a34c00) after a first sign-off failed crossings clocks and electrical; ECO 59 minutes; SIGNOFF PASS 32 checks (recorded); hold +0.027 ns at ff; port skew 0.435/0.875 ns; own checks pass but four-state on the final netlists (scan_out[4:6] unknown in functional mode)
 034,lag_partition,probe detailed routing,-,-,-,-,0,-,60fac35,probe of the last step on the routed partition: 60 diodes; taking off the wires that cross the new cells gave 589 violations at iteration 0 against 230 and the same four iterations (232 s against 200 s); reverted in fdd633e
 035,motril_acs,6_final eco,0.317,-,0.061,0,0,440402,bb80b52,register port reset-term mend (1d63e75) from synthesis; first sign-off FAIL (antenna 1 net; clocks 20 pins up to 268 ps at tt; electrical 1.76 ns at reg_rdata[8] SCE); last step with taps and far-buffer twins (714c8e5) and stale diodes off (bb80b52); SIGNOFF PASS 32 (--record) and 33 (--release); four-state own check still fails (scan_out[4:6])
+036,motril_acs,6_final eco,0.290,-,0.096,0,0,440525,112d6ac,scan_out ports gated with test_mode in the ECO structure step from run 035 routed top; first try (67fef18: gates beside the ports) failed electrical (reg_ack 1.87 ns; two antenna driver moves left 1.69 and 1.79 ns on their inputs) crossings frozen record; gates beside the port drivers and output ports split halfway (112d6ac); ECO 90 minutes at 8 threads; SIGNOFF PASS 32 (--record) and 33 (--release); own checks all pass with the tracer through the gates (eb7a36b); four-state 0 errors
