@@ -126,3 +126,8 @@ UTC in the ECO's repair step, once the dev build's sign-off of that ECO had fail
 The release build of commit 112d6ac started at 03:48 UTC in a new clean clone, beside the dev
 build's ECO and sign-off. Its partition passed with the release bars again (29 checks, lock
 included). Its own-checks step runs the scan tracer of that commit, which stops at the gates.
+Its ECO's structure step read the same ``eco_start.odb``, ``eco_named.odb`` and extraction as
+the dev build's (equal files) and printed the same ``FLW`` lines, yet its routing began at 9,036
+violations against the dev build's 8,605, and its repair step found 18 slow clock pins against
+44. The ECO is therefore not reproduced between two builds at the same thread count; the cause was
+not traced.

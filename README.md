@@ -87,7 +87,9 @@ Still open:
   `6_final.v` and `6_final.def` equal the dev build's byte for byte, and was stopped in the ECO
   when that commit's sign-off failed. The release build of commit 112d6ac was still running when
   this was written; its own-checks step runs that commit's scan tracer, which stops at the
-  gates (mended in commit eb7a36b).
+  gates (mended in commit eb7a36b). Its ECO's structure step read the same files as the dev
+  build's, yet routed differently from its first iteration (9,036 violations against 8,605), so
+  a release build need not reproduce run 036's top.
 - The ECO's last step still judges its edits on the parasitics from before them, so the first
   sign-offs of runs 033, 035 and 036 and the release build of commit f3f0b8d each found something
   new there. Its antenna rule that moves a single load's buffer beside that load (`FLW-1050`)
